@@ -1,0 +1,295 @@
+Imstel-ACQ specification
+========================
+
+Imstel-ACQ is the symbol-aided acquisition refiner of the GNSS receiver. The
+correlator array sends tentative symbol-length coherent sums for up to eight
+candidates. For each page of a candidate we rotate the sums by a phase
+estimate and quantize them to 4-bit soft symbols, decode the K=7, rate-1/2
+navigation code (generators 171 and 133 octal) with a Viterbi decoder,
+re-encode the decoded bits, wipe the data signs from the last 256 stored sums
+and take a 256-point FFT of them. The block returns the decoded bits, the
+refined Doppler bin and the peak power. It is one flat ASAP7 block at 900 MHz
+with 12 SRAM macros and about 50,000 cells as placed.
+
+The ports, records, registers and resets are specified in the interface
+document. This document gives the pipeline, the reference arithmetic, the
+memories, clocking, floorplan and the budgets.
+
+Candidate pipeline
+------------------
+
+A page passes four stages, each with its own buffers. Every stage finishes a
+page of L steps in at most L + 8 cycles (the FFT in 520), so one candidate
+completes every 520 cycles when 512-step pages arrive in rotation over at
+least three candidates.
+
+==========  ==================================  =========================================  ==================
+stage       units                               work per page                              cycles
+==========  ==================================  =========================================  ==================
+input       ``acq_sum_in``,                     one beat a cycle, phase average, rotation,  L + pipeline
+            ``acq_soft_symbol``                 quantizing, 16 soft symbols a word, ring
+decode      ``acq_bmu``, ``acq_acs_array``,      one step a cycle, one decision word a       L + 8
+            ``acq_acs_butterfly``,              step
+            ``acq_survivor``
+trace-back  ``acq_traceback``,                  one step a cycle from L-1 to 0, signs of    L + 8
+            ``acq_reencoder``, ``acq_wipe``     the last 128 steps, wipe into an FFT bank
+FFT         ``acq_fft``, ``acq_fft_butterfly``, radix-4 DIF in place over 4 passes, power   520
+            ``acq_twiddle_rom``, ``acq_peak``   and peak on the last pass
+==========  ==================================  =========================================  ==================
+
+The outputs are ``acq_result_out`` (record assembly, an arbiter between the
+two record kinds and the output register), ``acq_regs`` (register file in
+``clk``), ``acq_cfg_port`` (the handshake in ``reg_clk`` and its core side)
+and ``acq_mbist``.
+
+Buffers belong to candidates. Candidate c owns symbol region c (64 words) and
+correlation ring c (128 words) from the first beat of a page until the wipe
+has read the ring. A step 0 for a candidate whose buffers are still owned by
+a page that has passed its last beat waits, with ``sum_ready`` low.
+
+Sizing parameter. ``ACS_BUTTERFLIES`` is 32, one trellis step a cycle. At 16
+a step takes two cycles, the metrics of the first half-step are held in a
+staging register and all 64 are written at the end of the second cycle, and a
+candidate completes every 1,040 cycles.
+
+Reference arithmetic
+--------------------
+
+All numbers are two's complement unless called unsigned. ``>>>`` is an
+arithmetic shift right (floor), ``>>`` a logical one. A rounded table value
+is rounded half away from zero.
+
+Soft symbols
+^^^^^^^^^^^^
+
+For each beat of candidate c, with the G1 sum (I1, Q1) and the G2 sum
+(I2, Q2), each 16 bits:
+
+1. Squares: X = (I1*I1 - Q1*Q1 + I2*I2 - Q2*Q2) >>> 10 and
+   Y = (2*I1*Q1 + 2*I2*Q2) >>> 10.
+2. Phase average, per candidate, 24 bits a part:
+   Ax = Ax + ((X - Ax) >>> k), Ay = Ay + ((Y - Ay) >>> k), where k is
+   ``SOFT_CTRL[2:0]``. The average starts at zero and is carried from page
+   to page; ``CAND_CLEAR`` and the self-test clear it.
+3. Double angle: a 14-iteration CORDIC in vectoring mode on (Ax, Ay), each
+   part extended to 28 bits. If Ax < 0, the vector is negated and z starts at
+   0x8000, else at 0. Iteration i (0 to 13): if y >= 0 then
+   x' = x + (y >>> i), y' = y - (x >>> i), z' = z + T[i], else
+   x' = x - (y >>> i), y' = y + (x >>> i), z' = z - T[i]. T[i] is
+   atan(2^-i) in units of 2*pi/65536, rounded: 8192, 4836, 2555, 1297, 651,
+   326, 163, 81, 41, 20, 10, 5, 3, 1. The double angle a is z modulo 65536.
+4. Half angle: h = a >> 1. With the candidate's last angle p and
+   d = (h - p) mod 65536, the angle is phi = h if bits 15 and 14 of d are
+   equal, else (h + 32768) mod 65536. phi is stored as the candidate's last
+   angle. It starts at zero and is cleared with the average. Of the two
+   half angles, this keeps the one within 90 degrees of the last, so the
+   estimate never jumps by 180 degrees inside a page or between pages.
+5. Rotation: j = ((phi + 128) >> 8) mod 256, C = round(2047 cos(2 pi j/256)),
+   S = round(2047 sin(2 pi j/256)). For each sum, v = I*C + Q*S.
+6. Quantizing: q = v >>> S_shift, where S_shift is ``SOFT_CTRL[12:8]``, and
+   r = min(15, max(0, 7 - q)). A large positive v (code bit 0) gives 0, a
+   large negative one (code bit 1) gives 15.
+7. Galileo: if ``CAND_MODE`` bit c is set for the page, the G2 symbol is
+   r2 = 15 - r2.
+
+Steps 8w to 8w+7 of a page are packed into symbol word w: byte j holds
+r1 in [3:0] and r2 in [7:4] of step 8w+j. The lanes past the last step of a
+page are zero.
+
+Decoder
+^^^^^^^
+
+The state after step t is s = (u_t, u_t-1, ..., u_t-5), u_t in bit 5. From
+state s, input bit u leads to state (u << 5) | (s >> 1), with code bits
+G1 = u ^ s[5] ^ s[4] ^ s[3] ^ s[0] and G2 = u ^ s[4] ^ s[3] ^ s[1] ^ s[0].
+Butterfly j reads states 2j and 2j+1 and writes states j and j+32.
+
+* Branch metric for expected bits (b1, b2):
+  bm = (b1 ? 15 - r1 : r1) + (b2 ? 15 - r2 : r2), 0 to 30.
+* Path metrics are 10 bits and wrap modulo 1024. a is better than b when
+  (a - b) mod 1024 has bit 9 set.
+* Start: states 0 and 63 at 0, all others at 192. A terminated page starts in
+  state 0, and a page whose symbols are all inverted starts in state 63.
+* Each step: for new state n with predecessors 2j and 2j+1 (j = n mod 32),
+  m0 = pm[2j] + bm0 and m1 = pm[2j+1] + bm1, modulo 1024. The decision is 1
+  when m1 is better than m0, else 0 (a tie keeps 2j), and pm'[n] is the
+  metric chosen.
+* After step L-1 the trace-back starts at state 63 when pm[63] is better
+  than pm[0], and the polarity is then 1. Otherwise it starts at state 0.
+* Trace-back from state s at step t: the decoded bit is s[5], the decision
+  d is bit s of step t's decision word, and the state at step t-1 is
+  ((s << 1) | d) mod 64.
+* Decoded bits are complemented when the polarity is 1.
+
+Re-encoding and wipe
+^^^^^^^^^^^^^^^^^^^^
+
+At step t of the trace-back, with state s and decision d, the code bits of
+the decoded path are c1 = s[5] ^ s[4] ^ s[3] ^ s[2] ^ d and
+c2 = s[5] ^ s[3] ^ s[2] ^ s[0] ^ d. The transmitted bits are
+e1 = c1 ^ polarity and e2 = c2 ^ polarity ^ g, where g is the page's Galileo
+bit.
+
+The FFT window holds the last W = min(L, 128) steps. With t0 = L - W, point
+n = 2(t - t0) holds the G1 sum of step t and point n + 1 its G2 sum, each
+negated when its transmitted bit is 1 (a negated -32768 saturates to 32767).
+Points 2W to 255 are zero.
+
+FFT
+^^^
+
+A radix-4 decimation-in-frequency FFT of 256 points of 16+16 bits, in 4
+passes. In pass p (0 to 3) the span is s = 64 / 4^p. For each group base b
+(a multiple of 4s) and j from 0 to s-1, the points a0 to a3 at b + j + m s
+become:
+
+* y0 = a0 + a1 + a2 + a3, y1 = a0 - i a1 - a2 + i a3,
+  y2 = a0 - a1 + a2 - a3, y3 = a0 + i a1 - a2 - i a3
+* z_m = y_m >>> 2 on each part
+* x_m = z_m times twiddle number t = (m j 4^p) mod 256, where
+  Wr = round(16384 cos(2 pi t/256)) and Wi = -round(16384 sin(2 pi t/256)):
+  real (zr Wr - zi Wi + 8192) >>> 14, imaginary (zr Wi + zi Wr + 8192) >>> 14,
+  each saturated to 16 bits. The twiddle for t = 0 is skipped (x = z).
+
+Bin k ends at point position rev4(k), the base-4 digit reversal of k over 4
+digits.
+
+Peak search
+^^^^^^^^^^^
+
+P[k] = Xr^2 + Xi^2 (32 bits unsigned). The total is the sum of P over the 256
+bins (40 bits). The peak bin k is the one with the largest P, the lowest bin
+on a tie. With the neighbours P- = P[(k-1) mod 256] and
+P+ = P[(k+1) mod 256], D = P- + P[k] + P+ and N = P+ - P-, the offset is
+zero when D is zero and otherwise sign(N) * floor(128 |N| / D), which lies
+between -127 and 127.
+
+Memories
+--------
+
+All 12 macros stand behind two wrappers, ``acq_sram_sp`` (fakeram_256x64,
+16.72 x 42.0 um, one port) and ``acq_sram_tp`` (fakeregfile_128x64,
+8.36 x 33.6 um, one read and one write port). Each wrapper holds the
+self-test multiplexers of its macro. The shipped model of fakeregfile_128x64
+has other ports than its LEF and Liberty, so the project has its own model.
+Both Liberty views are typical only, so their timing carries a 10% derate and
+figures that rest on them are estimates.
+
+=====================  ==================  ==================================  ======================================
+instance               macro               content                             address
+=====================  ==================  ==================================  ======================================
+``u_corr_bank[0..3]``  fakeram_256x64      raw sums, one step a word           bank {c[2], t[0]}, word {c[1:0], t[6:1]}
+``u_sym_bank[0..1]``   fakeram_256x64      16 soft symbols a word              bank c[2], word {c[1:0], t[8:3]}
+``u_surv_bank[0..3]``  fakeram_256x64      64 decisions a word, bit n for      page slot q in banks 2q (steps 0 to
+                                           state n                             255) and 2q+1, word t[7:0]
+``u_fft_bank[0..1]``   fakeregfile_128x64  points 2w and 2w+1 of the window,   word w
+                                           real in [15:0] and [47:32]
+=====================  ==================  ==================================  ======================================
+
+An FFT bank word w holds point 2w in [31:0] and point 2w+1 in [63:32], each
+with its real part in the low half.
+
+The correlation ring is striped over two banks by step parity because the
+banks have one port. The input writes a bank every second cycle at full rate,
+and the wipe reads the other bank and slips one cycle when they meet. The
+input and the decode share a symbol bank at one access in 8 cycles each. The
+decode prefetches a word ahead and the input write goes first.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (1.111 ns) clocks everything but the ``reg_clk`` side of the register
+port (10 ns, asynchronous). In the ``shift`` mode both clocks run at 10 ns
+and ``scan_en`` is 1.
+
+Each reset is synchronized in its own domain by ``acq_sync`` and then
+registered once more in each unit, so that the fanout is spread over the
+units. The core side of the register handshake is reset by ``reg_rst_n``
+synchronized into ``clk``.
+
+The register port captures the command in ``reg_clk`` flip-flops with the
+request. The request level crosses through ``acq_sync`` with the command held
+stable, the acknowledge returns the same way, and ``cfg_rdata`` is loaded
+into ``reg_clk`` flip-flops from the held read data when the synchronized
+acknowledge arrives. Every crossing is flip-flop to flip-flop and bounded to
+1.0 ns.
+
+Clock gates are ICG cells behind ``acq_clock_gate``, one per unit that can
+idle, with the test enable on ``scan_en``. Every flip-flop is on one of 16
+scan chains stitched by placement. One chain holds the ``reg_clk``
+flip-flops and the others the ``clk`` flip-flops, so no chain changes clock.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, wider than tall, sized at RTL freeze for 54%
+starting utilization: standard cells with scan flip-flops plus macros, over
+the core area, before the clock tree and repair. The macros alone cover
+7,584 um2 (ten 16.72 x 42.0 um and two 8.36 x 33.6 um). With the planned
+6,000 um2 of cells the core is 25,150 um2, about 194 x 130 um. The measured
+figures are in the runs table.
+
+Data flows west to east in three bands:
+
+* West third: the input stage next to the ``sum_`` pins, with the four
+  correlation banks and the two symbol banks.
+* Middle third: the branch-metric unit, a region of about 60 x 40 um for the
+  ACS array at the die centre, the four survivor banks and the trace-back,
+  re-encoder and wipe.
+* East third: the FFT, the two FFT banks, the peak search and the result
+  output next to the ``res_`` pins.
+
+Macros stand in a south row and a north row, each 42 um deep and flush with
+the core edge, with the datapath in the band between them (about 46 um). The
+survivor banks of page slot 0 are in the south row and those of slot 1 in the
+north row, on either side of the ACS region. Macros are placed in pairs whose
+pin edges face a shared logic channel (R0 with pins west, MY with pins east),
+never turned by 90 degrees, because their pins are M4 squares on the west
+edge. The north row leaves a gap at the centre for the ``clk`` entry, the
+register port and the self-test controller. Pins: ``sum_`` on the west edge,
+``res_`` on the east, the register port, both clocks and both resets on the
+north (``clk`` at the centre), scan on the south.
+
+Clock tree
+----------
+
+The tree starts at the ``clk`` pin on the north edge. A trunk on upper metal
+takes it to the die centre, and ``clock_tree_synthesis`` builds and balances
+everything below it, clock gates included. SRAM clock pins are sinks of the
+register tree. Budget: 260 ps for the buffered tree, 60 ps for the gate
+stage, and 60 ps of skew, inside the caps of 350 ps insertion and 80 ps
+skew at every corner.
+
+Power grid
+----------
+
+Signals use M1 to M7. M8 and M9 carry power only. VDD and VSS bumps alternate
+on a 50 um grid at (25 + 50i, 25 + 50j) um from the die's lower left corner,
+VDD where i + j is even, and they are the only feed points. Each bump is a
+20 um square pad over its own net's M9 straps. M9 and M8 straps of both nets
+interleave so that every pad covers straps of its own net. M7, M6 and M5
+straps connect down to the M2 and M1 rails, and M5 straps cross the macros'
+M4 supply stripes. The strap pitch is kept over the ACS region.
+
+Budgets
+-------
+
+Setup at SS (0.63 V, 100 C) in ``func``: 1,111 ps less 33 ps of uncertainty
+leaves 1,078 ps, from which the 5% late derate on cells and nets and the 10%
+derate on the SRAM views are taken path by path.
+
+The stream ports face neighbours on ``clk``. An input path has
+1,078 - 450 = 628 ps from the pin to the first flip-flop, and an output path
+1,078 - 500 = 578 ps from the last flip-flop to the pin. Both are ample for
+a registered boundary. A combinational path from ``sum_tag`` to ``sum_ready``
+would have 1,111 - 450 - 500 - 33 = 128 ps, which is why every stream port is
+registered.
+
+The register port has 5 ns each way on a 10 ns ``reg_clk``. Every crossing
+between ``clk`` and ``reg_clk`` and every asynchronous reset input is bounded
+to 1.0 ns, less than one core period, flip-flop to flip-flop.
+
+The IR limit is 3% per rail at 1.25 times the power of the peak workload.
+Static drop scales with current, so the check at the workload's own power uses
+3% / 1.25 = 2.4%. The plan expects about 20 mW of logic and 41 mW of macros at
+the typical corner (3.5 mW for each 256x64 macro and 3 mW for each 128x64).
