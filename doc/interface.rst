@@ -89,7 +89,10 @@ Acceptance rules, applied to each beat in arrival order for its candidate:
   steps).
 
 A dropped page adds one to ``DROP_COUNT`` and frees its buffers at once. It
-yields no record.
+yields no record. A step 0 with the last bit set opens a page and drops it at
+once, so on a candidate with an open page it counts two drops. Every accepted
+beat updates the candidate's phase average, also when its page is dropped
+later. A discarded beat changes nothing.
 
 Throughput. When whole pages of 512 steps arrive one after another in
 rotation over at least three candidates, one candidate completes every 520
@@ -160,7 +163,9 @@ low. The command is captured in ``reg_clk`` flip-flops on the rising edge
 that first sees ``cfg_req`` high, and crosses to ``clk`` through two-flop
 synchronizers, so ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` need only be
 stable at that edge. ``cfg_rdata`` holds its value until the next read is
-acknowledged. A write is acknowledged after the register has taken the value.
+acknowledged. A request raised while the port is still in its synchronized
+reset is captured at the first edge after the reset ends, so the host then
+holds the command until ``cfg_ack`` rises. A write is acknowledged after the register has taken the value.
 
 An access takes about four ``reg_clk`` cycles and eight ``clk`` cycles from
 ``cfg_req`` to ``cfg_ack``.
@@ -207,7 +212,8 @@ done with no fail bit set. A start clears done, pass and the fail bits.
 clears the count. When a write and a count fall in the same ``clk`` cycle,
 the count is taken after the clear, so the result is 1.
 
-``FLIGHT`` is the number of pages that have taken their first beat and have
+``PAGE_COUNT`` counts pages whose Doppler record has been sent. ``FLIGHT``
+is the number of pages that have taken their first beat and have
 neither been dropped nor sent their Doppler record.
 
 Memory self-test

@@ -67,13 +67,17 @@ For each beat of candidate c, with the G1 sum (I1, Q1) and the G2 sum
 
 1. Squares: X = (I1*I1 - Q1*Q1 + I2*I2 - Q2*Q2) >>> 10 and
    Y = (2*I1*Q1 + 2*I2*Q2) >>> 10.
-2. Phase average, per candidate, 24 bits a part:
+2. Phase average, per candidate, 24 bits a part, updated by every accepted
+   beat before its own angle is worked out (so a beat is rotated by an
+   average that includes it), the beats of a page that is later dropped
+   included:
    Ax = Ax + ((X - Ax) >>> k), Ay = Ay + ((Y - Ay) >>> k), where k is
    ``SOFT_CTRL[2:0]``. The average starts at zero and is carried from page
    to page; ``CAND_CLEAR`` and the self-test clear it.
 3. Double angle: a 14-iteration CORDIC in vectoring mode on (Ax, Ay), each
    part extended to 28 bits. If Ax < 0, the vector is negated and z starts at
-   0x8000, else at 0. Iteration i (0 to 13): if y >= 0 then
+   0x8000, else at 0. A zero vector therefore gives a = 18181. Iteration i
+   (0 to 13): if y >= 0 then
    x' = x + (y >>> i), y' = y - (x >>> i), z' = z + T[i], else
    x' = x - (y >>> i), y' = y + (x >>> i), z' = z - T[i]. T[i] is
    atan(2^-i) in units of 2*pi/65536, rounded: 8192, 4836, 2555, 1297, 651,
