@@ -72,7 +72,8 @@
    "+test=reset_reg",
    "+test=regs",
    "+test=mbist",
-   "+test=mbist_fault +fft_bank_fault=1"
+   "+test=mbist_fault +fft_bank_fault=1",
+   "+test=mbist_fault +fft_bank_fault_zero=0"
   ]
  },
  "spec": "doc/spec.rst",

@@ -1,4 +1,4 @@
-// Simulation model of the fakeregfile_128x64 macro with the pins of its LEF and Liberty views; the plusarg +fft_bank_fault=N holds bit 21 of word 37 at 1 in the instance under u_fft_bank[N] (N is 0 when no value is given).
+// Simulation model of the fakeregfile_128x64 macro with the pins of its LEF and Liberty views; the plusarg +fft_bank_fault=N holds bit 21 of word 37 at 1, and +fft_bank_fault_zero=N holds it at 0, in the instance under u_fft_bank[N].
 module fakeregfile_128x64 (
     input  wire        wclk,
     input  wire        wen_in,
@@ -15,26 +15,31 @@ module fakeregfile_128x64 (
     localparam       FAULT_BIT = 21;
 
     reg [63:0] mem [0:127];
-    reg [63:0] stuck;
+    reg [63:0] stuck_one;
+    reg [63:0] stuck_zero;
+
+    function automatic bit in_bank(input string path, input integer bank);
+        string bank_name;
+        bank_name = $sformatf("u_fft_bank[%0d]", bank);
+        for (int i = 0; i + bank_name.len() <= path.len(); i++) begin
+            if (path.substr(i, i + bank_name.len() - 1) == bank_name) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
 
     // FAULT INJECTION
+    // Both plusargs need a value, because a bare +fft_bank_fault would also match +fft_bank_fault_zero.
     initial begin : fault_select
-        string path;
-        string bank_name;
         integer bank;
-        stuck = 64'd0;
-        bank = -1;
-        if (!$value$plusargs("fft_bank_fault=%d", bank) && $test$plusargs("fft_bank_fault")) begin
-            bank = 0;
+        stuck_one = 64'd0;
+        stuck_zero = 64'd0;
+        if ($value$plusargs("fft_bank_fault=%d", bank) && in_bank($sformatf("%m"), bank)) begin
+            stuck_one[FAULT_BIT] = 1'b1;
         end
-        if (bank >= 0) begin
-            path = $sformatf("%m");
-            bank_name = $sformatf("u_fft_bank[%0d]", bank);
-            for (int i = 0; i + bank_name.len() <= path.len(); i++) begin
-                if (path.substr(i, i + bank_name.len() - 1) == bank_name) begin
-                    stuck[FAULT_BIT] = 1'b1;
-                end
-            end
+        if ($value$plusargs("fft_bank_fault_zero=%d", bank) && in_bank($sformatf("%m"), bank)) begin
+            stuck_zero[FAULT_BIT] = 1'b1;
         end
     end
 
@@ -49,7 +54,7 @@ module fakeregfile_128x64 (
     always @(posedge rclk) begin
         if (ren_in) begin
             if (raddr_in == FAULT_WORD) begin
-                rdata_out <= mem[raddr_in] | stuck;
+                rdata_out <= (mem[raddr_in] | stuck_one) & ~stuck_zero;
             end else begin
                 rdata_out <= mem[raddr_in];
             end
