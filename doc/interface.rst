@@ -98,7 +98,8 @@ Throughput. When whole pages of 512 steps arrive one after another in
 rotation over at least three candidates, one candidate completes every 520
 cycles or less. When the pages of eight candidates are interleaved beat by
 beat, every symbol region is held from a page's first beat to its wipe, and
-the rate is about one candidate per 1,050 cycles. One or two candidates in
+the rate is about one candidate per 1,100 cycles (the bench run
+``interleave`` measures 1,097 over its first round). One or two candidates in
 rotation are limited the same way.
 
 Result stream
