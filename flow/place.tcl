@@ -1,0 +1,11 @@
+source $::env(FLOW_DIR)/platform.tcl
+set build $::env(BUILD_DIR)
+read_db $build/3_repair.odb
+design_settings
+read_sdc $::env(FLOW_DIR)/acq.sdc
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build/3_place.odb

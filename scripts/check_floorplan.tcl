@@ -1,0 +1,220 @@
+set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "build/acq/2_floorplan.odb"}]
+set placed_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "build/acq/3_place.odb"}]
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow"}]
+set utilization_target 54.0
+set utilization_tolerance 1.0
+set halo 2.0
+set signal_top M7
+set supply_top_layers {M8 M9}
+set sides {
+  sum_* west res_* east cfg_* north clk north rst_n north reg_clk north reg_rst_n north scan_* south
+}
+
+# FLOORPLAN_DB, PLACED_DB and FLOW_DIR point the check at other databases or another flow.
+set failures {}
+proc fail {message} {
+  lappend ::failures $message
+  puts "FAIL $message"
+}
+foreach file [list $floorplan_db $placed_db $flow_dir/platform.tcl $flow_dir/floorplan.tcl] {
+  if {![file readable $file]} {
+    puts "FAIL missing $file"
+    exit 1
+  }
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc level {layer_name} {
+  return [[[ord::get_db_tech] findLayer $layer_name] getRoutingLevel]
+}
+
+read_db $placed_db
+
+# FLOOR PLAN
+# Standard cells, scan flops among them, and macros over the core, before taps, the tree and repair.
+set floorplan [odb::dbDatabase_create]
+odb::read_db $floorplan $floorplan_db
+set block [[$floorplan getChip] getBlock]
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP ENDCAP} || [string match TAPCELL* [$master getName]]} continue
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $used / $core_area}]
+puts [format "utilization at the floorplan %.2f%%" $utilization]
+if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+  fail [format "utilization %.2f%% is not %.0f%% +- %.0f" $utilization $utilization_target $utilization_tolerance]
+}
+set plain_flops 0
+foreach inst [$block getInsts] {
+  if {[string match DFF* [[$inst getMaster] getName]]} {
+    incr plain_flops
+  }
+}
+if {$plain_flops} {
+  fail "$plain_flops flops at the floorplan have no scan twin"
+}
+
+# PLACED DESIGN
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set width [um [$die dx]]
+set height [um [$die dy]]
+puts [format "outline %.3f x %.3f um" $width $height]
+if {abs($width / $height - 1.5) > 0.001} {
+  fail [format "outline %.3f x %.3f um is not 3:2" $width $height]
+}
+
+# MACROS
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+if {[llength $macros] != 12} {
+  fail "[llength $macros] macros, not 12"
+}
+set core [$block getCoreArea]
+foreach inst $macros {
+  set name [$inst getName]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY MX R180}} {
+    fail "$name is turned by 90 degrees ($orient)"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "$name is not fixed ([$inst getPlacementStatus])"
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "$name lies outside the core"
+  }
+}
+# Macros keep the halo between each other, and no standard cell enters a halo.
+set halo_dbu [expr {round($halo * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  set a [[lindex $macros $i] getBBox]
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set b [[lindex $macros $j] getBBox]
+    if {[$a xMin] < [$b xMax] + $halo_dbu && [$b xMin] < [$a xMax] + $halo_dbu &&
+        [$a yMin] < [$b yMax] + $halo_dbu && [$b yMin] < [$a yMax] + $halo_dbu} {
+      fail "[[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap or break the ${halo} um keep-out"
+    }
+  }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+  set c [$inst getBBox]
+  foreach macro $macros {
+    set m [$macro getBBox]
+    if {[$c xMin] < [$m xMax] + $halo_dbu && [$m xMin] - $halo_dbu < [$c xMax] &&
+        [$c yMin] < [$m yMax] + $halo_dbu && [$m yMin] - $halo_dbu < [$c yMax]} {
+      if {[incr intruders] <= 5} {
+        fail "[$inst getName] lies in the keep-out of [$macro getName]"
+      }
+    }
+  }
+}
+if {$intruders > 5} {
+  fail "[expr {$intruders - 5}] more cells in macro keep-outs"
+}
+
+# PINS
+set signal_level [level $signal_top]
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[$port getSigType] in {POWER GROUND}} {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {[level $layer] > $signal_level && $layer ni $supply_top_layers} {
+          fail "supply pin $name on $layer"
+        }
+      }
+    }
+    continue
+  }
+  set expected ""
+  foreach {pattern side} $sides {
+    if {[string match $pattern $name]} {
+      set expected $side
+      break
+    }
+  }
+  if {$expected eq ""} {
+    fail "$name has no edge in the plan"
+    continue
+  }
+  set pins [$port getBPins]
+  if {![llength $pins]} {
+    fail "$name is not placed"
+    continue
+  }
+  foreach pin $pins {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[level $layer] > $signal_level} {
+        fail "$name is on $layer, above $signal_top"
+      }
+      set found [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" :
+                       [$box yMin] <= [$die yMin] ? "south" : [$box yMax] >= [$die yMax] ? "north" : "inside"}]
+      if {$found ne $expected} {
+        fail "$name is on the $found edge, not $expected"
+      }
+      if {$name eq "clk" && abs([um [expr {([$box xMin] + [$box xMax]) / 2}]] - $width / 2) > 5.0} {
+        fail "clk is not at the centre of the north edge"
+      }
+    }
+  }
+}
+
+# ROUTING LAYERS
+# The flow's own limits, and every wire already in the database.
+set stream [open $flow_dir/platform.tcl]
+set settings [read $stream]
+close $stream
+if {![regexp -line {^set signal_layers\s+(\w+)-(\w+)} $settings -> low high] ||
+    ![regexp -line {^set clock_layers\s+(\w+)-(\w+)} $settings -> clock_low clock_high]} {
+  fail "no signal_layers or clock_layers in $flow_dir/platform.tcl"
+} else {
+  foreach layer [list $high $clock_high] {
+    if {[level $layer] > $signal_level} {
+      fail "the flow routes signals up to $layer, above $signal_top"
+    }
+  }
+}
+foreach net [$block getNets] {
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      if {[level $layer] <= $signal_level} continue
+      if {!$supply || $layer ni $supply_top_layers} {
+        fail "[$net getName] has a wire on $layer"
+        break
+      }
+    }
+  }
+  if {!$supply && [$net getWire] ne "NULL"} {
+    foreach shape [[$net getWire] getShapes] {
+      if {![$shape isVia] && [level [[$shape getTechLayer] getName]] > $signal_level} {
+        fail "[$net getName] is routed on [[$shape getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+
+if {[llength $failures]} {
+  puts "check_floorplan: [llength $failures] failures"
+  exit 1
+}
+puts "check_floorplan: pass"
