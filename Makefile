@@ -99,3 +99,104 @@ check_floorplan: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_place.odb
 
 clean_flow:
 	rm -rf $(BUILD_DIR) $(ORFS_WORK)
+
+# PICTURE
+picture: runs/img/place.png
+runs/img/place.png: $(BUILD_DIR)/3_place.odb scripts/layout_picture.py
+	echo "read_db $(BUILD_DIR)/3_place.odb; write_def $(BUILD_DIR)/3_place.def" > $(BUILD_DIR)/write_def.tcl
+	$(OPENROAD) $(BUILD_DIR)/write_def.tcl > /dev/null
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/3_place.def $@ 900
+
+# CASES
+cases:
+	python3 tests/gen_cases.py
+
+# CONTINUOUS INTEGRATION
+# The checks of the sources and the flow through placement run side by side.
+SIGNOFF := signoff run signoff/acq.toml
+.PHONY: ci ci_sources ci_flow check_floorplan_bad picture cases
+ci:
+	$(MAKE) -j2 ci_sources ci_flow
+
+ci_sources:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/sources
+
+ci_flow: place
+	$(SIGNOFF) --early $(BUILD_DIR)/3_place.odb --out build/ci/early
+	$(MAKE) check_floorplan
+	$(MAKE) check_floorplan_bad
+
+# The floorplan check must fail on a database with a turned macro.
+check_floorplan_bad: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_place.odb
+	SOURCE_DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/bad_turned.odb \
+	$(OPENROAD) -log $(BUILD_DIR)/logs/bad_turned.log tests/cases/turned_macro.tcl > /dev/null
+	if FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb PLACED_DB=$(BUILD_DIR)/bad_turned.odb \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/check_floorplan_bad.log scripts/check_floorplan.tcl > /dev/null; then \
+	  echo "check_floorplan passed a turned macro"; exit 1; \
+	fi
+	grep -q "turned by 90 degrees" $(BUILD_DIR)/logs/check_floorplan_bad.log
+	@echo "check_floorplan fails on a turned macro, as it must"
+
+# OWN CHECKS
+CHECKS_DIR := build/checks
+FOUR_STATE_NETLIST ?= $(BUILD_DIR)/1_synth.v
+SLVT_DB ?= $(BUILD_DIR)/3_place.odb
+CLOCK_DB ?= $(BUILD_DIR)/4_cts.odb
+.PHONY: four_state four_state_rtl four_state_bad slvt_share slvt_share_bad clock_tree clock_tree_SS clock_tree_FF \
+        clock_tree_bad
+
+$(CHECKS_DIR):
+	mkdir -p $@
+
+four_state_rtl:
+	scripts/four_state.sh rtl
+
+four_state: $(FOUR_STATE_NETLIST)
+	scripts/four_state.sh $(FOUR_STATE_NETLIST)
+
+slvt_share: $(SLVT_DB) | $(CHECKS_DIR)
+	ACQ_DB=$(SLVT_DB) $(OPENROAD) -log $(CHECKS_DIR)/slvt_share.log scripts/slvt_share.tcl
+
+clock_tree: clock_tree_SS clock_tree_FF
+clock_tree_SS clock_tree_FF: clock_tree_%: $(CLOCK_DB) | $(CHECKS_DIR)
+	@status=0; ACQ_DB=$(CLOCK_DB) ACQ_CORNER=$* CLOCK_REPORT=$(CHECKS_DIR)/clock_tree_$*.txt \
+	$(OPENROAD) -log $(CHECKS_DIR)/clock_tree_$*.log scripts/clock_tree.tcl > /dev/null || status=$$?; \
+	sed -n '/^clock tree of clk\|^CLOCK TREE/,$$p' $(CHECKS_DIR)/clock_tree_$*.log; exit $$status
+
+# The four-state check must fail on a netlist whose cfg_ack is driven unknown.
+four_state_bad: $(BUILD_DIR)/1_synth.v | $(CHECKS_DIR)
+	sed '/^module acq(/,/^endmodule/s/^endmodule/  assign cfg_ack = 1'"'"'bx;\nendmodule/' $< > $(CHECKS_DIR)/cfg_ack_unknown.v
+	if scripts/four_state.sh $(CHECKS_DIR)/cfg_ack_unknown.v > $(CHECKS_DIR)/four_state_bad.log; then \
+	  echo "four_state passed an unknown cfg_ack"; exit 1; \
+	fi
+	grep -q "FOUR-STATE FAIL: cfg_ack x" $(CHECKS_DIR)/four_state_bad.log
+	@echo "four_state fails on an unknown cfg_ack, as it must"
+
+# The SLVT check must fail on a copy of the placed design with every RVT cell swapped for its SLVT twin.
+slvt_share_bad: $(BUILD_DIR)/3_place.odb | $(CHECKS_DIR)
+	echo 'read_db $<; foreach inst [[ord::get_db_block] getInsts] { \
+	  set name [[$$inst getMaster] getName]; \
+	  if {[regsub {_R$$} $$name _SL twin] && [set master [[ord::get_db] findMaster $$twin]] ne "NULL"} { \
+	    $$inst swapMaster $$master } }; \
+	  write_db $(CHECKS_DIR)/slvt_heavy.odb' > $(CHECKS_DIR)/slvt_heavy.tcl
+	$(OPENROAD) $(CHECKS_DIR)/slvt_heavy.tcl > /dev/null
+	if ACQ_DB=$(CHECKS_DIR)/slvt_heavy.odb $(OPENROAD) -log $(CHECKS_DIR)/slvt_share_bad.log \
+	  scripts/slvt_share.tcl > /dev/null; then \
+	  echo "slvt_share passed a design of SLVT cells"; exit 1; \
+	fi
+	grep -q "SLVT FAIL: SLVT share" $(CHECKS_DIR)/slvt_share_bad.log
+	@echo "slvt_share fails on a design of SLVT cells, as it must"
+
+# The clock tree check must fail on a placed database without a tree, and on a tree held to 100 ps.
+clock_tree_bad: $(BUILD_DIR)/3_place.odb $(CLOCK_DB) | $(CHECKS_DIR)
+	if ACQ_DB=$(BUILD_DIR)/3_place.odb ACQ_CORNER=SS CLOCK_REPORT=$(CHECKS_DIR)/clock_tree_bad.txt \
+	  $(OPENROAD) -log $(CHECKS_DIR)/clock_tree_no_tree.log scripts/clock_tree.tcl > /dev/null; then \
+	  echo "clock_tree passed a design without a tree"; exit 1; \
+	fi
+	grep -q "no clock tree has been built" $(CHECKS_DIR)/clock_tree_no_tree.log
+	if ACQ_DB=$(CLOCK_DB) ACQ_CORNER=FF CLOCK_INSERTION_LIMIT_PS=100 CLOCK_REPORT=$(CHECKS_DIR)/clock_tree_bad.txt \
+	  $(OPENROAD) -log $(CHECKS_DIR)/clock_tree_low_limit.log scripts/clock_tree.tcl > /dev/null; then \
+	  echo "clock_tree passed an insertion delay above 100 ps"; exit 1; \
+	fi
+	grep -q "CLOCK TREE FAIL: insertion delay" $(CHECKS_DIR)/clock_tree_low_limit.log
+	@echo "clock_tree fails without a tree and above a 100 ps limit, as it must"

@@ -251,6 +251,12 @@ A register-port reset alone (``reg_rst_n``) drops ``cfg_ack``, clears
 ``reg_rst_n`` synchronized into ``clk``. The core keeps running and its
 registers keep their values. The host starts again with ``cfg_req`` low.
 
+At power-up both resets are asserted together, and ``rst_n`` is released
+no earlier than five ``reg_clk`` cycles after ``reg_rst_n`` was asserted with
+both clocks running. The core side of the handshake takes its reset from
+``reg_rst_n`` alone, so it must have seen that reset before the core runs.
+Otherwise its power-up state could start an access that the host never made.
+
 No port accepts a transfer while the logic behind it is in reset.
 
 Shared resources
