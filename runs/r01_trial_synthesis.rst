@@ -20,8 +20,9 @@ others                 3,754        3,754
 total                  92,694       87,927
 =====================  ===========  ===========
 
-The floorplan stage of the same netlist counts 11,920 um2 of standard cells
-with 9,662 scan flip-flops, against the plan's 6,000 um2.
+Standard cells take 11,245 um2 at 32 butterflies and 10,740 um2 at 16,
+against the plan's 6,000 um2 (Yosys's chip area less the 7,584 um2 of
+macros). The scan swap adds about 900 um2.
 
 The design is far off the plan's 50,000 cells at either setting. The
 soft-symbol unit alone has 32,000 cells where the plan gave the whole input

@@ -1,0 +1,14 @@
+Runs
+====
+
+=====  =======  ==============  ========  ========  =========  ========  =====  ==============  ===============================
+run    commit   stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    area (um2)      record
+=====  =======  ==============  ========  ========  =========  ========  =====  ==============  ===============================
+r01    f3ee16a  synthesis       --        --        --         --        --     11,245 cells    ``r01_trial_synthesis.rst``
+r02    c7edc0c  placement       -7.7      -24.5     27.5       --        --     12,133 cells,   ``r02_placement.rst``
+                                                                                 7,584 macros
+r03    c7edc0c  grid only       --        --        --         --        --     --              ``r03_grid_ir.rst``
+=====  =======  ==============  ========  ========  =========  ========  =====  ==============  ===============================
+
+WNS and TNS are setup at SS in ``func``, hold the worst hold slack, both with
+ideal clocks before the clock tree.
