@@ -47,6 +47,11 @@ correlation ring c (128 words) from the first beat of a page until the wipe
 has read the ring. A step 0 for a candidate whose buffers are still owned by
 a page that has passed its last beat waits, with ``sum_ready`` low.
 
+Measured in the bench and the unit benches, a 512-step page takes 512 cycles
+at the input (a symbol word is written 26 cycles after its beat), L + 6 in the
+decode, L + 4 in the trace-back, W + 5 in the wipe and 516 in the FFT, and
+the workload completes a candidate every 518 cycles.
+
 Sizing parameter. ``ACS_BUTTERFLIES`` is 32, one trellis step a cycle. At 16
 a step takes two cycles, the metrics of the first half-step are held in a
 staging register and all 64 are written at the end of the second cycle, and a
@@ -226,12 +231,34 @@ flip-flops and the others the ``clk`` flip-flops, so no chain changes clock.
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle, wider than tall, sized at RTL freeze for 54%
-starting utilization: standard cells with scan flip-flops plus macros, over
-the core area, before the clock tree and repair. The macros alone cover
-7,584 um2 (ten 16.72 x 42.0 um and two 8.36 x 33.6 um). With the planned
-6,000 um2 of cells the core is 25,150 um2, about 194 x 130 um. The measured
-figures are in the runs table.
+The outline is a 3:2 rectangle, wider than tall, sized for 54% starting
+utilization: standard cells with scan flip-flops plus macros, over the core
+area, before the clock tree and repair. The macros cover 7,584 um2 (ten
+16.72 x 42.0 um and two 8.36 x 33.6 um). The plan's 6,000 um2 of cells gave a
+core of about 194 x 130 um. The first placement (runs, r02) measured
+12,133 um2 of cells with 10,062 scan flip-flops, so the core is
+235.44 x 155.52 um and the die 239.76 x 159.84 um, with a 2.16 um margin.
+
+Cells by unit, from the trial synthesis (runs, r01), against the plan:
+
+======================================  ========  ========
+unit                                    plan      measured
+======================================  ========  ========
+``acq_sum_in``, ``acq_soft_symbol``     13,000    34,042
+``acq_survivor`` with the ACS array     12,000    16,318
+``acq_traceback``, ``acq_wipe``         3,000     5,302
+``acq_fft`` with ``acq_peak``           16,000    27,618
+``acq_result_out``, ``acq_regs``,       3,000     5,306
+``acq_cfg_port``, synchronizers
+``acq_mbist`` and the wrappers          3,000     2,917
+top level                               --        1,203
+total                                   50,000    92,694
+======================================  ========  ========
+
+The soft-symbol unit and the FFT butterfly carry most of the excess: the
+CORDIC, the 21-stage delay line of the raw sums, the per-candidate contexts
+and the split multipliers. ``ACS_BUTTERFLIES`` stays at 32, because 16 would
+save only 4,800 cells and halve the rate.
 
 Data flows west to east in three bands:
 

@@ -8,4 +8,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# The buffers of placement and repair come without supply connections.
+global_connect
+
 write_db $build/3_place.odb
