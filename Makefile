@@ -200,3 +200,7 @@ clock_tree_bad: $(BUILD_DIR)/3_place.odb $(CLOCK_DB) | $(CHECKS_DIR)
 	fi
 	grep -q "CLOCK TREE FAIL: insertion delay" $(CHECKS_DIR)/clock_tree_low_limit.log
 	@echo "clock_tree fails without a tree and above a 100 ps limit, as it must"
+
+# LATER STAGES
+include flow/scan.mk
+include flow/backend.mk

@@ -248,7 +248,7 @@ unit                                    plan      measured
 ``acq_survivor`` with the ACS array     12,000    16,318
 ``acq_traceback``, ``acq_wipe``         3,000     5,302
 ``acq_fft`` with ``acq_peak``           16,000    27,618
-``acq_result_out``, ``acq_regs``,       3,000     5,306
+``acq_result_out``, ``acq_regs``,       3,000     5,294
 ``acq_cfg_port``, synchronizers
 ``acq_mbist`` and the wrappers          3,000     2,917
 top level                               --        1,203
