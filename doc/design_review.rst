@@ -59,9 +59,14 @@ C2        The decoder's start metrics were not given; a   high      States 0 and
           start in state 0 alone ties the right and a               which the 10-bit modulo range holds.             the case generator checks the third bit
           wrong third bit on inverted pages.
 C3        Galileo pages are block-interleaved (30 x 8     high      Not built. The block takes sums in trellis       open
-          for I/NAV, 61 x 8 for F/NAV), so trellis order            order. De-interleaving before the decoder and
-          and time order differ, and either the decoder             re-interleaving the signs before the wipe are
-          or the FFT gets the wrong order.                          not in the design yet.
+          for I/NAV, 61 x 8 for F/NAV), so trellis order            order. Proposed: sums in transmission order, a
+          and time order differ, and either the decoder             message type per candidate, the decoder reading
+          or the FFT gets the wrong order.                          two symbols a step at their transmitted places
+                                                                    (two cycles a step, within 520 for 244 steps),
+                                                                    the G2 inversion moved to the decoder by code
+                                                                    index, and a sign buffer of the whole page read
+                                                                    by the wipe in transmission order. This changes
+                                                                    the architecture and needs its own review.
 C4        Galileo inverts the G2 symbol and GPS L5 does   high      ``CAND_MODE`` bit per candidate inverts the G2   bench run ``drift`` (Galileo pages with the
           not, so one fixed code loses every second                 soft symbol ahead of the decoder and the G2      inverter in the transmitter)
           symbol on Galileo pages.                                  sign from the re-encoder.
