@@ -121,10 +121,38 @@ ci:
 ci_sources:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/sources
 
-ci_flow: place
-	$(SIGNOFF) --early $(BUILD_DIR)/3_place.odb --out build/ci/early
-	$(MAKE) check_floorplan
-	$(MAKE) check_floorplan_bad
+ci_flow: scan
+	$(MAKE) flow_checks flow_checks_bad
+	$(SIGNOFF) --early $(BUILD_DIR)/3_scan.odb --out build/ci/early
+	$(MAKE) check_floorplan check_floorplan_bad
+
+# FLOW CHECKS
+# Unmatched constraints, unconstrained endpoints, illegal macros and open supply pins stop the flow.
+.PHONY: flow_checks flow_checks_bad
+flow_checks: $(BUILD_DIR)/3_scan.odb
+	CHECK_DB=$< $(OPENROAD) -log $(BUILD_DIR)/logs/flow_checks.log flow/flow_checks.tcl > /dev/null || \
+	  { grep "FLOW CHECK" $(BUILD_DIR)/logs/flow_checks.log; exit 1; }
+	@grep -h "^flow checks\|FLOW CHECKS PASS" $(BUILD_DIR)/logs/flow_checks.log
+
+# The flow checks must fail on a copy of the scan database with one cell taken off its supplies.
+flow_checks_bad: $(BUILD_DIR)/3_scan.odb
+	SOURCE_DB=$< BAD_DB=$(BUILD_DIR)/bad_supply.odb \
+	$(OPENROAD) -log $(BUILD_DIR)/logs/bad_supply.log tests/cases/open_supply.tcl > /dev/null
+	if CHECK_DB=$(BUILD_DIR)/bad_supply.odb $(OPENROAD) -log $(BUILD_DIR)/logs/flow_checks_bad.log \
+	  flow/flow_checks.tcl > /dev/null; then \
+	  echo "flow_checks passed a cell without supplies"; exit 1; \
+	fi
+	grep -q "FLOW CHECK FAIL: 2 supply pins" $(BUILD_DIR)/logs/flow_checks_bad.log
+	@echo "flow_checks fails on a cell without supplies, as it must"
+	mkdir -p $(BUILD_DIR)/bad_sdc
+	cp flow/platform.tcl $(BUILD_DIR)/bad_sdc/
+	cat flow/acq.sdc tests/cases/unmatched.sdc > $(BUILD_DIR)/bad_sdc/acq.sdc
+	if CHECK_DB=$< FLOW_DIR=$(BUILD_DIR)/bad_sdc $(OPENROAD) -log $(BUILD_DIR)/logs/flow_checks_bad_sdc.log \
+	  flow/flow_checks.tcl > /dev/null; then \
+	  echo "flow_checks passed a constraint that matches nothing"; exit 1; \
+	fi
+	grep -q "FLOW CHECK FAIL: 1 constraints match nothing" $(BUILD_DIR)/logs/flow_checks_bad_sdc.log
+	@echo "flow_checks fails on a constraint that matches nothing, as it must"
 
 # The floorplan check must fail on a database with a turned macro.
 check_floorplan_bad: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_place.odb

@@ -68,10 +68,21 @@ set_output_delay {*}$reg_clock -max $register_delay $register_out
 set_output_delay {*}$reg_clock -min 0 $register_out
 
 # SCAN
-set_input_delay {*}$core_clock -max [expr {0.5 * $core_period}] [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core_clock -max [expr {0.5 * $core_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+# Chain 15 holds the reg_clk flops, so its pins are timed against reg_clk.
+set core_scan_in scan_en
+set core_scan_out {}
+for {set k 0} {$k < 15} {incr k} {
+  lappend core_scan_in scan_in\[$k\]
+  lappend core_scan_out scan_out\[$k\]
+}
+set_input_delay {*}$core_clock -max [expr {0.5 * $core_period}] [get_ports $core_scan_in]
+set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_clock -max [expr {0.5 * $core_period}] [get_ports $core_scan_out]
+set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$reg_clock -max [expr {0.5 * $reg_period}] [get_ports {scan_in[15]}]
+set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$reg_clock -max [expr {0.5 * $reg_period}] [get_ports {scan_out[15]}]
+set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[15]}]
 
 # CROSSINGS
 # clk and reg_clk are asynchronous. Every crossing is flop to a two-flop synchronizer or to a register held

@@ -213,6 +213,122 @@ foreach net [$block getNets] {
   }
 }
 
+# SCAN CHAINS
+# Each chain is traced back from scan_out to scan_in over the SI pins, and each flop's clock back to its
+# port, both through cells of one input and the clock pins of clock gates. SCAN_DB points at another
+# scan database.
+set scan_db [expr {[info exists ::env(SCAN_DB)] ? $::env(SCAN_DB) : "build/acq/3_scan.odb"}]
+set scan_chains 16
+proc scan_source {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    if {$net eq "NULL"} {
+      return none
+    }
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "INPUT"} {
+        return [list port [$port getName]]
+      }
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return none
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDF* $master]} {
+      return [list flop $driver]
+    }
+    set inputs {}
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal]} {
+        lappend inputs $term
+      }
+    }
+    if {[string match ICG* $master]} {
+      set inputs [list [$driver findITerm CLK]]
+    }
+    if {[llength $inputs] != 1} {
+      return [list logic [$driver getName]]
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return [list logic [$driver getName]]
+}
+
+if {![file readable $scan_db]} {
+  fail "missing $scan_db"
+} else {
+  set scan [odb::dbDatabase_create]
+  odb::read_db $scan $scan_db
+  set block [[$scan getChip] getBlock]
+  set chain_of {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      dict set chain_of $inst ""
+    }
+  }
+  set reg_clk_chains 0
+  for {set k 0} {$k < $scan_chains} {incr k} {
+    set port [$block findBTerm scan_out\[$k\]]
+    if {$port eq "NULL"} {
+      fail "no port scan_out\[$k\]"
+      continue
+    }
+    # Flops from the scan_out end.
+    set chain {}
+    set source [scan_source [$port getNet]]
+    while {[lindex $source 0] eq "flop"} {
+      set inst [lindex $source 1]
+      if {[dict get $chain_of $inst] ne ""} {
+        fail "[$inst getName] is reached again on chain $k, after chain [dict get $chain_of $inst]"
+        break
+      }
+      dict set chain_of $inst $k
+      lappend chain $inst
+      set source [scan_source [[$inst findITerm SI] getNet]]
+    }
+    if {$source ne [list port scan_in\[$k\]]} {
+      fail "chain $k begins at $source, not at scan_in\[$k\]"
+    }
+    if {![llength $chain]} {
+      fail "chain $k holds no flop"
+      continue
+    }
+    set last [[lindex $chain 0] getName]
+    if {[string match *sync*/meta* $last]} {
+      fail "chain $k ends on the synchronizer's first stage $last"
+    }
+    set clocks {}
+    foreach inst $chain {
+      lappend clocks [scan_source [[$inst findITerm CLK] getNet]]
+    }
+    set clocks [lsort -unique $clocks]
+    if {[llength $clocks] != 1 || [lindex $clocks 0 0] ne "port"} {
+      fail "chain $k is clocked by [join $clocks {, }]"
+    } elseif {[lindex $clocks 0 1] eq "reg_clk"} {
+      incr reg_clk_chains
+    }
+    puts [format "scan chain %2d: %4d flops, clock %s" $k [llength $chain] \
+      [expr {[llength $clocks] == 1 ? [lindex $clocks 0 1] : "mixed"}]]
+  }
+  if {$reg_clk_chains != 1} {
+    fail "the reg_clk flops are on $reg_clk_chains chains, not one"
+  }
+  set unchained {}
+  dict for {inst k} $chain_of {
+    if {$k eq ""} {
+      lappend unchained [$inst getName]
+    }
+  }
+  if {[llength $unchained]} {
+    fail "[llength $unchained] scan flops on no chain, among them [join [lrange $unchained 0 4] {, }]"
+  }
+}
+
 if {[llength $failures]} {
   puts "check_floorplan: [llength $failures] failures"
   exit 1

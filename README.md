@@ -10,23 +10,62 @@ and the peak power. It is one flat ASAP7 block at 900 MHz with 12 SRAM macros.
 
 ![placed layout](runs/img/place.png)
 
-The design is not signed off. The flow has reached detailed placement.
-
 ## Targets and results
 
-TARGETS_TABLE
+The block is not signed off. The flow is scripted through routing, and the
+committed results reach the scan-stitched placement; the clock tree, routing
+and the whole sign-off run are the next work (listed below as open).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 1.111 ns at SS, 0.63 V, 100 C | setup WNS +20.6 ps, ideal clock, placed | r04 |
+| throughput | at most 520 cycles per candidate | 518 | bench `workload` |
+| interleaved candidates | about 1,100 cycles per candidate | 1,097 | bench `interleave` |
+| cells as placed | about 50,000 | 89,625 | r04 |
+| starting utilization | 54% | 54.01% | r04 |
+| outline | 3:2 | 239.76 x 159.84 um | r04 |
+| SLVT share | at most 32% of cells | 22.4% | r04 |
+| static IR, grid only, 1.25 x plan power | 3% per rail | VDD 1.09%, VSS 1.92% | r03 |
+| insertion delay, skew | 350 ps, 80 ps | open (no tree yet) | |
+| hold at SS and FF | no violation | open (no tree yet) | |
+| DRC, LVS, antennas | clean | open (not routed yet) | |
+| static IR at the workload's power | 2.4% per rail | open (not routed yet) | |
+| bench on the RTL | 12 runs pass | 12 of 12 | `signoff --only bench` |
+| line and branch coverage | 90% | 99.2%, 98.6% | `signoff --only coverage` |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
+| gate simulation, synthesized netlist | 12 runs, 4 starts | passes | `signoff --only gatesim` |
+
+The runs are recorded in `runs/runs.rst`. The picture shows the placement of
+r04: macros in grey, the input stage blue, the ACS array red, the trace-back
+orange, the wipe olive, the FFT green, the result output purple and the
+register port pink.
+
+## Open items
+
+- The design has 1.8 times the planned 50,000 cells (runs, r01). No function
+  was cut to reach the estimate.
+- Galileo block de-interleaving is not built (design review, C3).
+- Clock tree, routing, GDS, the hand-off views and the whole sign-off run.
+- Three mutants survive because the logic they change is redundant as seen
+  from the ports: the mask of the last decode beat, the reset term of the
+  decode's page intake, and the reload of the wipe's last word.
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the
 sign-off checks of the sources (`lock`, `design`, `bench`, `mutants`,
-`coverage`), the flow through placement, `signoff run --early` on the placed
-database and the floorplan check.
+`coverage`), the flow through placement and scan stitching, the flow checks,
+`signoff run --early` on the scan database and the floorplan check, each of
+the project's checks also once on a bad input that it must reject. It takes
+about 40 minutes, most of it global placement.
 
 | target | what it does |
 |---|---|
 | `make ci` | the test command |
-| `make synth`, `floorplan`, `pdn`, `place` | the flow stages, each saved as a database under `build/acq/` |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan` | the flow stages, each saved as a database under `build/acq/` |
+| `make flow_checks` | unmatched constraints, unconstrained endpoints, illegal macros, open supply pins |
+| `make scan_shift` | shift simulation through all 16 chains |
+| `make four_state`, `slvt_share`, `clock_tree` | the project's own checks of a netlist or database |
 | `make ir_grid` | static IR of the grid alone at 1.25 times the expected peak power |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cases` | regenerates `tests/cases/` from the reference model |
