@@ -10,6 +10,8 @@ r02    c7edc0c  placement       -7.7      -24.5     27.5       --        --     
 r03    c7edc0c  grid only       --        --        --         --        --     --              ``r03_grid_ir.rst``
 r04    9f2dc72  placement       +20.6     0.0       25.7       --        --     12,191 cells,   ``r04_placement_rebuild.rst``
                                                                                  7,584 macros
+r05    9cad382  scan chains     +17.8     0.0       26.6       --        --     12,191 cells,   ``r05_scan.rst``
+                                                                                 7,584 macros
 =====  =======  ==============  ========  ========  =========  ========  =====  ==============  ===============================
 
 WNS and TNS are setup at SS in ``func``, hold the worst hold slack, both with
