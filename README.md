@@ -18,13 +18,14 @@ and the whole sign-off run are the next work (listed below as open).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C | setup WNS +20.6 ps, ideal clock, placed | r04 |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C | setup WNS +17.8 ps, hold +26.6 ps, ideal clock, placed | r05 |
 | throughput | at most 520 cycles per candidate | 518 | bench `workload` |
 | interleaved candidates | about 1,100 cycles per candidate | 1,097 | bench `interleave` |
-| cells as placed | about 50,000 | 89,625 | r04 |
+| cells as placed | about 50,000 | 89,644 | r05 |
 | starting utilization | 54% | 54.01% | r04 |
 | outline | 3:2 | 239.76 x 159.84 um | r04 |
-| SLVT share | at most 32% of cells | 22.4% | r04 |
+| SLVT share | at most 32% of cells | 22.4% | r05 |
+| scan | 16 chains, one on reg_clk | 16 chains, shift simulation passes | r05 |
 | static IR, grid only, 1.25 x plan power | 3% per rail | VDD 1.09%, VSS 1.92% | r03 |
 | insertion delay, skew | 350 ps, 80 ps | open (no tree yet) | |
 | hold at SS and FF | no violation | open (no tree yet) | |
