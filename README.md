@@ -37,7 +37,7 @@ and the whole sign-off run are the next work (listed below as open).
 | gate simulation, synthesized netlist | 12 runs, 4 starts | passes | `signoff --only gatesim` |
 
 The runs are recorded in `runs/runs.rst`. The picture shows the placement of
-r04: macros in grey, the input stage blue, the ACS array red, the trace-back
+r05: macros in grey, the input stage blue, the ACS array red, the trace-back
 orange, the wipe olive, the FFT green, the result output purple and the
 register port pink.
 
