@@ -231,4 +231,4 @@ clock_tree_bad: $(BUILD_DIR)/3_place.odb $(CLOCK_DB) | $(CHECKS_DIR)
 
 # LATER STAGES
 include flow/scan.mk
--include flow/backend.mk
+include flow/backend.mk

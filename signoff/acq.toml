@@ -1,6 +1,6 @@
 include = "signoff/acq.limits.toml"
 design = "design.json"
-patience = 3
+patience = 6
 
 # The build folder can be named on the command line: signoff run signoff/acq.toml -D build=FOLDER
 [vars]

@@ -1,0 +1,268 @@
+source $::env(FLOW_DIR)/corners.tcl
+set build $::env(BUILD_DIR)
+read_db $build/3_scan.odb
+design_settings
+read_sdc $::env(FLOW_DIR)/acq.sdc
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ACS REGION
+# Tree, delay and repair buffers join no group. The region becomes inclusive, so that the buffers of the ACS
+# array can stay beside its registers while the other cells keep out of it.
+[$block findRegion acs] setRegionType INCLUSIVE
+
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um. The tree is routed from M4 up, so it is estimated on M5.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own, which clocks them well before the flops. Their clock
+# pins leave the net now and join the register tree once it is built.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_clock_pins $iterm
+  }
+}
+foreach iterm $macro_clock_pins {
+  $iterm disconnect
+}
+
+# CLOCK GATES
+# Each gate becomes a strong SLVT one and moves to the centre of its registers, where its subtree starts.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  $inst swapMaster $gate_master
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+    incr count
+  }
+  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  lappend gates $inst
+}
+
+# TRUNK
+# clk enters at the north edge and runs through the channel between the north survivor banks to the die
+# centre: one buffer at the pin, then at the centre a tap for the ungated registers and a driver of the gates.
+set clock_port [$block findBTerm clk]
+set port_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+proc trunk_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+set sinks [$clock_net getITerms]
+set entry [trunk_buffer clk_trunk_entry BUFx16f_ASAP7_75t_SL $port_x [expr {[$core yMax] - 2 * 270}] $clock_net]
+set entry_net [[$entry findITerm Y] getNet]
+set tap [trunk_buffer clk_trunk_tap BUFx16f_ASAP7_75t_SL [expr {$port_x - 2000}] $centre_y $entry_net]
+set tap_net [[$tap findITerm Y] getNet]
+set gate_driver [trunk_buffer clk_trunk_gates BUFx24_ASAP7_75t_SL [expr {$port_x + 2000}] $centre_y $entry_net]
+set gate_net [[$gate_driver findITerm Y] getNet]
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  $iterm disconnect
+  if {[lsearch -exact $gates $inst] >= 0} {
+    $iterm connect $gate_net
+  } else {
+    $iterm connect $tap_net
+  }
+}
+global_connect
+
+# TREES
+# Below the trunk the tree builder builds the tap's tree, each gated branch and reg_clk. The gate driver's net
+# stays as it is.
+set clock_nets [list [$tap_net getName] [[[$block findBTerm reg_clk] getNet] getName]]
+foreach gate $gates {
+  lappend clock_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+clock_tree_synthesis -clk_nets $clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -sink_clustering_enable -sink_clustering_size 30 -balance_levels -repair_clock_nets
+
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Each macro gets a buffer of its own on the net that drives the nearest leaf buffer of the ungated tree, so
+# its clock arrives with the flops of that leaf.
+proc is_buffer {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  return [regexp {^(BUF|CKINV|INV)} [$master getName]]
+}
+set leaves {}
+set pending [list $tap_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      # The tree builder's dummy loads drive nothing.
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+      incr flops
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$flops && $driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    lappend leaves [$driver getInst]
+  }
+}
+set macro_buffers 0
+foreach iterm $macro_clock_pins {
+  set inst [$iterm getInst]
+  if {[info exists macro_buffer($inst)]} {
+    $iterm connect $macro_buffer($inst)
+    continue
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  set best 1e12
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set parent [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clk_macro_$macro_buffers]
+  set box [$inst getBBox]
+  set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? $pin_x - 2 * $dbu : $pin_x + $dbu}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - 270)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block clk_macro_$macro_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set macro_buffer($inst) $net
+  incr macro_buffers
+}
+global_connect
+puts "stage cts: [llength $leaves] leaf buffers, $macro_buffers macro clock buffers for [llength $macro_clock_pins] pins"
+
+# CONSTRAINTS AFTER THE TREE
+# The SDC is read again with the tree built, so that clocks are propagated and the port budgets count from
+# the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_DIR)/acq.sdc
+# The flow leaves scan_en free so that shift paths get hold repair. Its setup at the core period belongs to
+# neither mode (held at 0 in func, a 10 ns period in shift), so setup repair leaves it out.
+set_false_path -setup -from [get_ports scan_en]
+detailed_placement
+estimate_parasitics -placement
+
+# BALANCE
+# The gated branches and the ungated one are built apart and unbalanced. A branch whose arrivals at the slow
+# corner lie early gets delay buffers in front of its gate, or in front of the tap, until the middle of its
+# arrivals is within 8 ps of the latest branch's at the start.
+proc mark_branch {net branch} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set ::branch_of([$net getName]) $branch
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![is_buffer [$iterm getInst]]} continue
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+}
+proc branch_middles {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || ![info exists ::branch_of([$net getName])]} continue
+    dict lappend arrivals $::branch_of([$net getName]) [get_property $pin arrival_max_rise]
+  }
+  return [dict map {branch late} $arrivals {
+    expr {([tcl::mathfunc::min {*}$late] + [tcl::mathfunc::max {*}$late]) / 2.0}
+  }]
+}
+mark_branch $tap_net [$tap getName]
+foreach gate $gates {
+  mark_branch [[$gate findITerm GCLK] getNet] [$gate getName]
+}
+set delay_buffers 0
+set step 15.0
+set target ""
+for {set round 0} {$round < 3} {incr round} {
+  set middles [branch_middles]
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}[dict values $middles]]
+  }
+  set added 0
+  dict for {name middle} $middles {
+    set deficit [expr {$target - $middle}]
+    if {$deficit < 8.0} continue
+    set inst [$block findInst $name]
+    set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    lassign [$inst getLocation] x y
+    for {set i [expr {max(1, int($deficit / $step))}]} {$i > 0} {incr i -1} {
+      set iterm [$inst findITerm $pin]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets [[$iterm getNet] getName]] \
+        -load_pins [get_pins [$inst getName]/$pin] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clk_delay_$delay_buffers
+      incr delay_buffers
+      incr added
+    }
+  }
+  puts [format "stage cts: balance round %d, target %.1f ps, %d delay buffers" $round $target $added]
+  dict for {name middle} $middles {
+    puts [format "  %-45s %6.1f ps" $name $middle]
+  }
+  if {!$added} break
+  estimate_parasitics -placement
+}
+detailed_placement
+
+# TIMING REPAIR
+# Setup and hold at the slow and the fast corner together. The hold margin covers the step from estimated to
+# extracted parasitics.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+# Hold buffers land on some paths that were just met, so setup is repaired once more, keeping them.
+repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corners cts
+
+write_db $build/4_cts.odb

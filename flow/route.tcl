@@ -1,0 +1,59 @@
+source $::env(FLOW_DIR)/corners.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+read_db $build/4_cts.odb
+design_settings
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_DIR)/acq.sdc
+# The flow leaves scan_en free so that shift paths get hold repair. Its setup at the core period belongs to
+# neither mode (held at 0 in func, a 10 ns period in shift), so setup repair leaves it out.
+set_false_path -setup -from [get_ports scan_en]
+set_wire_rc -clock -layer M5
+
+# GLOBAL ROUTE
+# M8 and M9 carry only power. M2 and M3 lose a part of their tracks to the pins and the rails' vias, so they
+# get a larger adjustment than the layers above.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.2
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# REPAIR ON GLOBAL ROUTES
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+# Hold buffers land on some paths that were just met, so setup is repaired once more, keeping them.
+repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+report_corners route
+
+# FILL
+# Every gap in the rows is filled before detailed routing, decaps first, and the taps stay where they are.
+# A gap takes fill of its neighbours' threshold voltage, so every flavour is offered.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+write_db $build/5_1_global_route.odb
+
+# DETAILED ROUTE
+# ASAP7 has no antenna rules, so the antenna check runs without a repair.
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
+  -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/route_antennas.txt
+
+write_db $build/5_route.odb
