@@ -12,7 +12,7 @@ finding   failing case                                    severity  fix         
 ========  ==============================================  ========  ===============================================  ==========================================
 R1        Correlation rings on single-port banks: a       high      Each ring is striped over two banks by step      bench run ``workload`` (order 0, 2, 1, 3,
           ring written every beat while the wipe reads              parity. The wipe reads the bank that the input   4, 6, 5, 7; 520 cycles at most);
-          another candidate's ring in the same bank                 is not writing and slips a cycle when they      ``lengths`` (128 then 512 steps)
+          another candidate's ring in the same bank                 is not writing and slips a cycle when they       ``lengths`` (128 then 512 steps)
           needs 640 accesses in 520 cycles.                         meet.
 R2        Eight candidates interleaved beat by beat end   high      The 520-cycle rate is stated for whole pages in  bench runs ``interleave`` (records against
           their pages together; the symbol regions held             rotation over at least three candidates; the     the model) and ``workload`` (rate)
@@ -38,7 +38,8 @@ R8        A self-test started with pages in flight        high      The start wa
           reported them as good.                                    ``sum_ready`` low, and candidates restart at
                                                                     step 0.
 R9        A core reset in mid-record left the receiver    high      ``res_first`` marks header beats; a receiver     bench run ``reset_core`` (reset in
-          without ``res_last``, so it merged two records.           drops an open record at ``res_first``.           mid-record with ``res_ready`` low)
+          without ``res_last``, so it merged two                    drops an open record at ``res_first``.           mid-record with ``res_ready`` low)
+          records.
 R10       IR drop: 2.3 W/mm2 over the die and 5 to 11     high      M8 and M9 sized by a grid-only IR run at 1.25    grid-only IR run (runs/); sign-off IR run
           W/mm2 over the macros, with half the bumps per            times the expected peak with the bump pads as    with the bump sources (open until routing)
           rail, miss 2.4% with a stock-style grid.                  the only sources; FFT banks near a bump of each

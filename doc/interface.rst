@@ -177,20 +177,20 @@ Register map
 Addresses are word addresses. Unmapped addresses read as zero and ignore
 writes. Reserved bits read as zero.
 
-=======  ===============  ======  ============  ===========================================
-addr     name             access  reset         bits
-=======  ===============  ======  ============  ===========================================
-0x00     ``ID``           RO      0x41435101    block identifier
-0x01     ``SOFT_CTRL``    RW      0x00001204    [2:0] averaging shift k, [12:8] soft shift S
-0x02     ``CAND_CLEAR``   WO      0             [7:0] write 1 to clear a candidate's phase
-0x03     ``CAND_MODE``    RW      0             [7:0] invert G2 soft symbols and signs, per
-                                                candidate (Galileo)
-0x04     ``MBIST_CTRL``   RW      0             [0] write 1 to start; reads 1 while running
-0x05     ``MBIST_STATUS`` RO      0             [0] done, [1] pass, [15:4] fail per macro
-0x06     ``DROP_COUNT``   RW      0             [15:0] pages dropped; a write clears it
-0x07     ``PAGE_COUNT``   RW      0             [15:0] pages completed; a write clears it
-0x08     ``FLIGHT``       RO      0             [3:0] pages in flight
-=======  ===============  ======  ============  ===========================================
+=======  ==================  ======  ============  ===========================================
+addr     name                access  reset         bits
+=======  ==================  ======  ============  ===========================================
+0x00     ``ID``              RO      0x41435101    block identifier
+0x01     ``SOFT_CTRL``       RW      0x00001204    [2:0] averaging shift k, [12:8] soft shift S
+0x02     ``CAND_CLEAR``      WO      0             [7:0] write 1 to clear a candidate's phase
+0x03     ``CAND_MODE``       RW      0             [7:0] invert G2 soft symbols and signs, per
+                                                   candidate (Galileo)
+0x04     ``MBIST_CTRL``      RW      0             [0] write 1 to start; reads 1 while running
+0x05     ``MBIST_STATUS``    RO      0             [0] done, [1] pass, [15:4] fail per macro
+0x06     ``DROP_COUNT``      RW      0             [15:0] pages dropped; a write clears it
+0x07     ``PAGE_COUNT``      RW      0             [15:0] pages completed; a write clears it
+0x08     ``FLIGHT``          RO      0             [3:0] pages in flight
+=======  ==================  ======  ============  ===========================================
 
 ``SOFT_CTRL`` gives the averaging shift k of the phase average and the soft
 shift S of the quantizer (specification, Reference arithmetic). A change

@@ -23,19 +23,19 @@ page of L steps in at most L + 8 cycles (the FFT in 520), so one candidate
 completes every 520 cycles when 512-step pages arrive in rotation over at
 least three candidates.
 
-==========  ==================================  =========================================  ==================
-stage       units                               work per page                              cycles
-==========  ==================================  =========================================  ==================
-input       ``acq_sum_in``,                     one beat a cycle, phase average, rotation,  L + pipeline
-            ``acq_soft_symbol``                 quantizing, 16 soft symbols a word, ring
-decode      ``acq_bmu``, ``acq_acs_array``,      one step a cycle, one decision word a       L + 8
-            ``acq_acs_butterfly``,              step
+==========  =====================================  ============================================  ============
+stage       units                                  work per page                                 cycles
+==========  =====================================  ============================================  ============
+input       ``acq_sum_in``, ``acq_soft_symbol``    one beat a cycle, phase average, rotation,    L
+                                                   quantizing, 16 soft symbols a word, ring
+decode      ``acq_bmu``, ``acq_acs_array``,        one step a cycle, one decision word a step    L + 8
+            ``acq_acs_butterfly``,
             ``acq_survivor``
-trace-back  ``acq_traceback``,                  one step a cycle from L-1 to 0, signs of    L + 8
-            ``acq_reencoder``, ``acq_wipe``     the last 128 steps, wipe into an FFT bank
-FFT         ``acq_fft``, ``acq_fft_butterfly``, radix-4 DIF in place over 4 passes, power   520
-            ``acq_twiddle_rom``, ``acq_peak``   and peak on the last pass
-==========  ==================================  =========================================  ==================
+trace-back  ``acq_traceback``, ``acq_reencoder``,  one step a cycle from L-1 to 0, signs of the  L + 8
+            ``acq_wipe``                           last 128 steps, wipe into an FFT bank
+FFT         ``acq_fft``, ``acq_fft_butterfly``,    radix-4 DIF in place over 4 passes, power     520
+            ``acq_twiddle_rom``, ``acq_peak``      and peak on the last pass
+==========  =====================================  ============================================  ============
 
 The outputs are ``acq_result_out`` (record assembly, an arbiter between the
 two record kinds and the output register), ``acq_regs`` (register file in
@@ -170,7 +170,7 @@ P[k] = Xr^2 + Xi^2 (32 bits unsigned). The total is the sum of P over the 256
 bins (40 bits). The peak bin k is the one with the largest P, the lowest bin
 on a tie. With the neighbours P- = P[(k-1) mod 256] and
 P+ = P[(k+1) mod 256], D = P- + P[k] + P+ and N = P+ - P-, the offset is
-zero when D is zero and otherwise sign(N) * floor(128 |N| / D), which lies
+zero when D is zero and otherwise sign(N) * floor(128 abs(N) / D), which lies
 between -127 and 127.
 
 Memories

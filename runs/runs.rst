@@ -1,9 +1,9 @@
 Runs
 ====
 
-=====  =======  ==============  ========  ========  =========  ========  =====  ==============  ===============================
+=====  =======  ==============  ========  ========  =========  ========  =====  ==============  =====================================
 run    commit   stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    area (um2)      record
-=====  =======  ==============  ========  ========  =========  ========  =====  ==============  ===============================
+=====  =======  ==============  ========  ========  =========  ========  =====  ==============  =====================================
 r01    f3ee16a  synthesis       --        --        --         --        --     11,245 cells    ``r01_trial_synthesis.rst``
 r02    c7edc0c  placement       -7.7      -24.5     27.5       --        --     12,133 cells,   ``r02_placement.rst``
                                                                                  7,584 macros
@@ -12,7 +12,9 @@ r04    9f2dc72  placement       +20.6     0.0       25.7       --        --     
                                                                                  7,584 macros
 r05    9cad382  scan chains     +17.8     0.0       26.6       --        --     12,191 cells,   ``r05_scan.rst``
                                                                                  7,584 macros
-=====  =======  ==============  ========  ========  =========  ========  =====  ==============  ===============================
+r06    998fae0  global route    +5.1      0.0       13.2       0         --     --              ``r06_clock_tree_global_route.rst``
+=====  =======  ==============  ========  ========  =========  ========  =====  ==============  =====================================
 
-WNS and TNS are setup at SS in ``func``, hold the worst hold slack, both with
-ideal clocks before the clock tree.
+WNS and TNS are setup at SS in ``func`` and hold the worst hold slack, with
+ideal clocks up to r05 and with the built tree and global-route parasitics in
+r06.

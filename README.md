@@ -12,9 +12,10 @@ and the peak power. It is one flat ASAP7 block at 900 MHz with 12 SRAM macros.
 
 ## Targets and results
 
-The block is not signed off. The flow is scripted through routing, and the
-committed results reach the scan-stitched placement; the clock tree, routing
-and the whole sign-off run are the next work (listed below as open).
+The block is not signed off. The flow is scripted to the GDS and the sign-off
+run. The recorded results reach global routing with the clock tree built
+(r06); detailed routing, the final views and the whole sign-off run are the
+next work (listed below as open).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -27,8 +28,9 @@ and the whole sign-off run are the next work (listed below as open).
 | SLVT share | at most 32% of cells | 22.4% | r05 |
 | scan | 16 chains, one on reg_clk | 16 chains, shift simulation passes | r05 |
 | static IR, grid only, 1.25 x plan power | 3% per rail | VDD 1.09%, VSS 1.92% | r03 |
-| insertion delay, skew | 350 ps, 80 ps | open (no tree yet) | |
-| hold at SS and FF | no violation | open (no tree yet) | |
+| insertion delay, skew | 350 ps, 80 ps | SS 334 / 66 ps, FF 233 / 56 ps, placement estimates | r06 |
+| setup and hold after the tree | no violation | SS setup +5.1 ps, hold +13.2 ps; FF hold +9.3 ps, global-route estimates | r06 |
+| global route | no overflow | 0 overflow | r06 |
 | DRC, LVS, antennas | clean | open (not routed yet) | |
 | static IR at the workload's power | 2.4% per rail | open (not routed yet) | |
 | bench on the RTL | 12 runs pass | 12 of 12 | `signoff --only bench` |
@@ -46,7 +48,16 @@ register port pink.
 - The design has 1.8 times the planned 50,000 cells (runs, r01). No function
   was cut to reach the estimate.
 - Galileo block de-interleaving is not built (design review, C3).
-- Clock tree, routing, GDS, the hand-off views and the whole sign-off run.
+- Detailed routing, the GDS, the hand-off views (LEF, Liberty, SPEF, SDC) and
+  the whole sign-off run with its pending list. Until that run, the sign-off
+  checks that need a layout (timing with extracted parasitics, DRC, LVS, IR
+  at the workload's power, equivalence, crossings on the final netlist) have
+  not been run.
+- The clock figures rest on placement estimates with the tree's wires on M5;
+  the same tree reads 406 ps and 111 ps at SS with the platform's default
+  wire estimate. Extracted parasitics decide.
+- The macros' Liberty views are typical only, so every figure that rests on
+  them is an estimate.
 - Three mutants survive because the logic they change is redundant as seen
   from the ports: the mask of the last decode beat, the reset term of the
   decode's page intake, and the reload of the wipe's last word.
