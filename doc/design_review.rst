@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and who reported faults with a failing case each.
-A second review of the plan raised cases C1 to C4. The table keeps each
-finding, the fix taken into the specification, and the test or run that
-covers it. A row marked open has no covering test or run yet.
+Before design work the plan was checked against the requirements alone, and
+each fault found was shown with a failing case (R1 to R13). A second check
+of the plan gave the cases C1 to C4. The table keeps each finding, the fix
+taken into the specification, and the test or run that covers it. A row
+marked open has no covering test or run yet.
 
 ========  ==============================================  ========  ===============================================  ==========================================
 finding   failing case                                    severity  fix                                              covered by
