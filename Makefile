@@ -110,6 +110,7 @@ runs/img/place.png: $(BUILD_DIR)/3_place.odb scripts/layout_picture.py
 # CASES
 cases:
 	python3 tests/gen_cases.py
+	python3 tests/gen_sum_in_cases.py
 
 # CONTINUOUS INTEGRATION
 # The checks of the sources and the flow through placement run side by side.
@@ -120,6 +121,7 @@ ci:
 
 ci_sources:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/sources
+	$(MAKE) unit
 
 ci_flow: scan
 	$(MAKE) flow_checks flow_checks_bad
@@ -232,3 +234,33 @@ clock_tree_bad: $(BUILD_DIR)/3_place.odb $(CLOCK_DB) | $(CHECKS_DIR)
 # LATER STAGES
 include flow/scan.mk
 include flow/backend.mk
+
+# UNIT BENCHES
+# Each unit bench runs on its unit's RTL with the clock gate's kit cell, whose model is read in place.
+UNIT_DIR := build/unit
+VERILATOR_UNIT := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	-v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+.PHONY: unit unit_acs unit_fft unit_sum_in
+unit: unit_acs unit_fft unit_sum_in
+
+unit_acs:
+	$(VERILATOR_UNIT) --top-module acs_unit_tb -Mdir $(UNIT_DIR)/acs rtl/acq_clock_gate.sv rtl/acq_acs_butterfly.sv \
+	  rtl/acq_acs_array.sv rtl/acq_bmu.sv tb/acs_unit_tb.sv > $(UNIT_DIR).acs.log 2>&1 || { tail $(UNIT_DIR).acs.log; exit 1; }
+	$(UNIT_DIR)/acs/Vacs_unit_tb | tee $(UNIT_DIR)/acs.out | grep -q "^BENCH PASS"
+	@grep "^BENCH" $(UNIT_DIR)/acs.out
+
+unit_fft:
+	$(VERILATOR_UNIT) --top-module fft_unit_tb -Mdir $(UNIT_DIR)/fft rtl/acq_clock_gate.sv rtl/acq_twiddle_rom.sv \
+	  rtl/acq_fft_butterfly.sv rtl/acq_peak.sv rtl/acq_fft.sv tb/fft_unit_tb.sv > $(UNIT_DIR).fft.log 2>&1 || { tail $(UNIT_DIR).fft.log; exit 1; }
+	$(UNIT_DIR)/fft/Vfft_unit_tb | tee $(UNIT_DIR)/fft.out | grep -q "^BENCH PASS"
+	@grep "^BENCH" $(UNIT_DIR)/fft.out
+
+unit_sum_in:
+	$(VERILATOR_UNIT) --top-module sum_in_unit_tb -Mdir $(UNIT_DIR)/sum_in rtl/acq_clock_gate.sv rtl/acq_rotation_rom.sv \
+	  rtl/acq_soft_symbol.sv rtl/acq_sum_in.sv tb/sum_in_unit_tb.sv > $(UNIT_DIR).sum_in.log 2>&1 || { tail $(UNIT_DIR).sum_in.log; exit 1; }
+	for name in whole interleave errors; do \
+	  $(UNIT_DIR)/sum_in/Vsum_in_unit_tb +stim=tests/cases/sum_in_$$name.stim +expect=tests/cases/sum_in_$$name.exp \
+	    > $(UNIT_DIR)/sum_in_$$name.out; \
+	  grep -q "^BENCH PASS" $(UNIT_DIR)/sum_in_$$name.out || { tail -5 $(UNIT_DIR)/sum_in_$$name.out; exit 1; }; \
+	  echo "sum_in $$name: $$(grep '^BENCH' $(UNIT_DIR)/sum_in_$$name.out)"; \
+	done

@@ -66,7 +66,7 @@ register port pink.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the
 sign-off checks of the sources (`lock`, `design`, `bench`, `mutants`,
-`coverage`), the flow through placement and scan stitching, the flow checks,
+`coverage`), the unit benches, the flow through placement and scan stitching, the flow checks,
 `signoff run --early` on the scan database and the floorplan check, each of
 the project's checks also once on a bad input that it must reject. It takes
 about 40 minutes, most of it global placement.
@@ -81,6 +81,7 @@ about 40 minutes, most of it global placement.
 | `make ir_grid` | static IR of the grid alone at 1.25 times the expected peak power |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+| `make unit` | the unit benches of the ACS array (at 32 and 16 butterflies), the FFT and the input group |
 
 Tools the project needs: the `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD,
