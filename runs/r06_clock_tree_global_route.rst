@@ -54,6 +54,8 @@ M2 to M7 and clocks on M4 to M7::
 
 SLVT share at the tree: 21.86%.
 
-Not finished here: detailed routing was in its third pass (1,631 violations
-at 80% of it, about 20 minutes a pass and 33 GB of memory), and the final
-database, GDS, views and the whole sign-off run follow it.
+Not finished: detailed routing ended in its third pass, stopped with the
+session's other runs (22,455 violations after the first pass, 2,686 after the
+second, 1,631 at 80% of the third; about 20 minutes a pass and 33 GB of
+memory). The global-route database is the restart point. The final database,
+GDS, views and the whole sign-off run follow it.
