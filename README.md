@@ -37,6 +37,8 @@ next work (listed below as open).
 | line and branch coverage | 90% | 99.2%, 98.6% | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
 | gate simulation, synthesized netlist | 12 runs, 4 starts | passes | `signoff --only gatesim` |
+| four-state simulation, no unknown control output | RTL and netlists | RTL passes; synthesized netlist fails (`res_valid` unknown from cycle 790) | `make four_state` |
+| scan shift through every chain | 16 chains | passes on the scan database | `make scan_shift`, r05 |
 
 The runs are recorded in `runs/runs.rst`. The picture shows the placement of
 r05: macros in grey, the input stage blue, the ACS array red, the trace-back
@@ -48,6 +50,11 @@ register port pink.
 - The design has 1.8 times the planned 50,000 cells (runs, r01). No function
   was cut to reach the estimate.
 - Galileo block de-interleaving is not built (design review, C3).
+- The four-state simulation of the synthesized netlist fails: the peak
+  search's `dop_valid` turns unknown when the Doppler record should start,
+  fed by datapath flags that have no reset, and `res_valid` follows
+  (`signoff/pending`, row `four_state`). The RTL run passes, and the
+  sign-off gate simulation from random starts passes.
 - Detailed routing, the GDS, the hand-off views (LEF, Liberty, SPEF, SDC) and
   the whole sign-off run with its pending list. Until that run, the sign-off
   checks that need a layout (timing with extracted parasitics, DRC, LVS, IR
