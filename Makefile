@@ -244,18 +244,21 @@ VERILATOR_UNIT := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
 unit: unit_acs unit_fft unit_sum_in
 
 unit_acs:
+	mkdir -p $(UNIT_DIR)
 	$(VERILATOR_UNIT) --top-module acs_unit_tb -Mdir $(UNIT_DIR)/acs rtl/acq_clock_gate.sv rtl/acq_acs_butterfly.sv \
 	  rtl/acq_acs_array.sv rtl/acq_bmu.sv tb/acs_unit_tb.sv > $(UNIT_DIR).acs.log 2>&1 || { tail $(UNIT_DIR).acs.log; exit 1; }
 	$(UNIT_DIR)/acs/Vacs_unit_tb | tee $(UNIT_DIR)/acs.out | grep -q "^BENCH PASS"
 	@grep "^BENCH" $(UNIT_DIR)/acs.out
 
 unit_fft:
+	mkdir -p $(UNIT_DIR)
 	$(VERILATOR_UNIT) --top-module fft_unit_tb -Mdir $(UNIT_DIR)/fft rtl/acq_clock_gate.sv rtl/acq_twiddle_rom.sv \
 	  rtl/acq_fft_butterfly.sv rtl/acq_peak.sv rtl/acq_fft.sv tb/fft_unit_tb.sv > $(UNIT_DIR).fft.log 2>&1 || { tail $(UNIT_DIR).fft.log; exit 1; }
 	$(UNIT_DIR)/fft/Vfft_unit_tb | tee $(UNIT_DIR)/fft.out | grep -q "^BENCH PASS"
 	@grep "^BENCH" $(UNIT_DIR)/fft.out
 
 unit_sum_in:
+	mkdir -p $(UNIT_DIR)
 	$(VERILATOR_UNIT) --top-module sum_in_unit_tb -Mdir $(UNIT_DIR)/sum_in rtl/acq_clock_gate.sv rtl/acq_rotation_rom.sv \
 	  rtl/acq_soft_symbol.sv rtl/acq_sum_in.sv tb/sum_in_unit_tb.sv > $(UNIT_DIR).sum_in.log 2>&1 || { tail $(UNIT_DIR).sum_in.log; exit 1; }
 	for name in whole interleave errors; do \
