@@ -13,8 +13,14 @@ r04    9f2dc72  placement       +20.6     0.0       25.7       --        --     
 r05    9cad382  scan chains     +17.8     0.0       26.6       --        --     12,191 cells,   ``r05_scan.rst``
                                                                                  7,584 macros
 r06    998fae0  global route    +5.1      0.0       13.2       0         --     --              ``r06_clock_tree_global_route.rst``
+r07    998fae0  route, stopped  --        --        --         0         1631   --              ``r07_detailed_route_stopped.rst``
+r08    049c3ce  bench, mutants  --        --        --         --        --     --              ``r08_function_checks.rst``
+r09    d1034de  four-state      --        --        --         --        --     --              ``r09_four_state.rst``
+r10    cb97734  CI, clean       --        --        --         --        --     --              ``r10_ci_clean_clone.rst``
 =====  =======  ==============  ========  ========  =========  ========  =====  ==============  =====================================
 
 WNS and TNS are setup at SS in ``func`` and hold the worst hold slack, with
 ideal clocks up to r05 and with the built tree and global-route parasitics in
-r06.
+r06. The DRC figure of r07 is the router's count when the run
+stopped, not a final count. r08 to r10 decided the tests and CI rather than
+the layout.

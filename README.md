@@ -12,33 +12,35 @@ and the peak power. It is one flat ASAP7 block at 900 MHz with 12 SRAM macros.
 
 ## Targets and results
 
-The block is not signed off. The flow is scripted to the GDS and the sign-off
-run. The recorded results reach global routing with the clock tree built
-(r06); detailed routing, the final views and the whole sign-off run are the
-next work (listed below as open).
+Nothing is signed off: no whole `signoff run` has been made, because the
+design is not routed yet. The checks of the sources pass (bench, coverage,
+mutants, and the early constraint run in CI). The layout results reach global
+routing with the clock tree built (r06). Detailed routing stopped unfinished
+(r07), so DRC, LVS, extracted timing, power and IR at the workload's power
+have not been measured. The misses found so far stand in `signoff/pending`.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C | setup WNS +17.8 ps, hold +26.6 ps, ideal clock, placed | r05 |
-| throughput | at most 520 cycles per candidate | 518 | bench `workload` |
-| interleaved candidates | about 1,100 cycles per candidate | 1,097 | bench `interleave` |
-| cells as placed | about 50,000 | 89,644 | r05 |
-| starting utilization | 54% | 54.01% | r04 |
-| outline | 3:2 | 239.76 x 159.84 um | r04 |
-| SLVT share | at most 32% of cells | 22.4% | r05 |
-| scan | 16 chains, one on reg_clk | 16 chains, shift simulation passes | r05 |
-| static IR, grid only, 1.25 x plan power | 3% per rail | VDD 1.09%, VSS 1.92% | r03 |
-| insertion delay, skew | 350 ps, 80 ps | SS 334 / 66 ps, FF 233 / 56 ps, placement estimates | r06 |
-| setup and hold after the tree | no violation | SS setup +5.1 ps, hold +13.2 ps; FF hold +9.3 ps, global-route estimates | r06 |
-| global route | no overflow | 0 overflow | r06 |
-| DRC, LVS, antennas | clean | open (not routed yet) | |
-| static IR at the workload's power | 2.4% per rail | open (not routed yet) | |
-| bench on the RTL | 12 runs pass | 12 of 12 | `signoff --only bench` |
-| line and branch coverage | 90% | 99.2%, 98.6% | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
-| gate simulation, synthesized netlist | 12 runs, 4 starts | passes | `signoff --only gatesim` |
-| four-state simulation, no unknown control output | RTL and netlists | RTL passes; synthesized netlist fails (`res_valid` unknown from cycle 790) | `make four_state` |
-| scan shift through every chain | 16 chains | passes on the scan database | `make scan_shift`, r05 |
+| target | specification | measured | run | commit |
+|---|---|---|---|---|
+| core clock, placed | 1.111 ns at SS, 0.63 V, 100 C | setup WNS +17.8 ps, hold +26.6 ps, ideal clock | r05 | 9cad382 |
+| setup and hold after the tree | no violation | SS setup +5.1 ps, hold +13.2 ps; FF hold +9.3 ps (global-route estimates) | r06 | 998fae0 |
+| insertion delay, skew | 350 ps, 80 ps | SS 334 / 66 ps, FF 233 / 56 ps (placement estimates, M5 clock wires); 406 / 111 ps at SS with the default estimate, listed in pending | r06 | 998fae0 |
+| global route | no overflow | 0 overflow | r06 | 998fae0 |
+| DRC, LVS, antennas | clean | not measured: routing stopped at 1,631 router violations in its third pass | r07 | 998fae0 |
+| static IR at the workload's power | 2.4% per rail | not measured | | |
+| static IR, grid only, 1.25 x plan power | 3% per rail | VDD 1.09%, VSS 1.92% | r03 | c7edc0c |
+| throughput | at most 520 cycles per candidate | 518 | r08 (bench `workload`) | d1034de |
+| interleaved candidates | about 1,100 cycles per candidate | 1,097 | bench `interleave` | 049c3ce |
+| cells as placed | about 50,000 | 89,644 (1.8 times the plan) | r05 | 9cad382 |
+| starting utilization | 54% | 54.01% | r04 | 9f2dc72 |
+| outline | 3:2 | 239.76 x 159.84 um | r04 | 9f2dc72 |
+| SLVT share | at most 32% of cells | 22.4% | r05 | 9cad382 |
+| scan | 16 chains, one on reg_clk, shift through every chain | 16 chains, shift simulation passes on the scan database | r05 | 9cad382 |
+| bench on the RTL | 12 runs pass | 12 of 12 | r08 | d1034de |
+| line and branch coverage | 90% | 99.2%, 98.6% | r08 | 2e4a33b |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r08 | 049c3ce |
+| gate simulation | every run on both netlists | synthesized netlist passes; final netlist missing, listed in pending | r08 | 9f2dc72 |
+| four-state simulation, no unknown control output | RTL and netlists | RTL passes; synthesized netlist fails (`res_valid` unknown from cycle 790), listed in pending | r09 | d1034de |
+| continuous integration | about 20 minutes | passes in 44 minutes | r10 | cb97734 |
 
 The runs are recorded in `runs/runs.rst`. The picture shows the placement of
 r05: macros in grey, the input stage blue, the ACS array red, the trace-back
@@ -55,14 +57,17 @@ register port pink.
   fed by datapath flags that have no reset, and `res_valid` follows
   (`signoff/pending`, row `four_state`). The RTL run passes, and the
   sign-off gate simulation from random starts passes.
-- Detailed routing, the GDS, the hand-off views (LEF, Liberty, SPEF, SDC) and
-  the whole sign-off run with its pending list. Until that run, the sign-off
+- Detailed routing (restart from the global-route database of r06), the GDS,
+  the hand-off views (LEF, Liberty, SPEF, SDC) and the whole sign-off run
+  with its pending list. Until that run, the sign-off
   checks that need a layout (timing with extracted parasitics, DRC, LVS, IR
   at the workload's power, equivalence, crossings on the final netlist) have
   not been run.
 - The clock figures rest on placement estimates with the tree's wires on M5;
   the same tree reads 406 ps and 111 ps at SS with the platform's default
   wire estimate. Extracted parasitics decide.
+- Continuous integration takes 44 minutes against the 20 it aims at, half of
+  it global placement.
 - The macros' Liberty views are typical only, so every figure that rests on
   them is an estimate.
 - Three mutants survive because the logic they change is redundant as seen
