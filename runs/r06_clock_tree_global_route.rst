@@ -52,7 +52,9 @@ M2 to M7 and clocks on M4 to M7::
   M2   41.72%   M3   30.98%   M4   17.19%   M5   11.68%   M6   2.51%   M7   1.28%
   Total wirelength: 591837 um, routed nets: 95108
 
-SLVT share at the tree: 21.86%.
+SLVT share at the tree: 21.86%. The layout at this point is drawn in
+``runs/img/global_route.png`` by ``scripts/layout_picture.py`` (fill and taps
+left out).
 
 Not finished: detailed routing ended in its third pass, stopped with the
 session's other runs (22,455 violations after the first pass, 2,686 after the

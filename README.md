@@ -8,7 +8,7 @@ re-encodes the bits to wipe the data signs from the last 256 sums, and takes
 a 256-point FFT of them. It returns the decoded bits, the refined Doppler bin
 and the peak power. It is one flat ASAP7 block at 900 MHz with 12 SRAM macros.
 
-![placed layout](runs/img/place.png)
+![layout after the clock tree and global routing](runs/img/global_route.png)
 
 ## Targets and results
 
@@ -42,8 +42,8 @@ have not been measured. The misses found so far stand in `signoff/pending`.
 | four-state simulation, no unknown control output | RTL and netlists | RTL passes; synthesized netlist fails (`res_valid` unknown from cycle 790), listed in pending | r09 | d1034de |
 | continuous integration | about 20 minutes | passes in 44 minutes | r10 | cb97734 |
 
-The runs are recorded in `runs/runs.rst`. The picture shows the placement of
-r05: macros in grey, the input stage blue, the ACS array red, the trace-back
+The runs are recorded in `runs/runs.rst`. The picture shows the layout of r06, after the clock tree and global
+routing (the placement alone of r05 is in `runs/img/place.png`): macros in grey, the input stage blue, the ACS array red, the trace-back
 orange, the wipe olive, the FFT green, the result output purple and the
 register port pink.
 
