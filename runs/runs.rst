@@ -17,6 +17,7 @@ r07    998fae0  route, stopped  --        --        --         0         1631   
 r08    049c3ce  bench, mutants  --        --        --         --        --     --              ``r08_function_checks.rst``
 r09    d1034de  four-state      --        --        --         --        --     --              ``r09_four_state.rst``
 r10    cb97734  CI, clean       --        --        --         --        --     --              ``r10_ci_clean_clone.rst``
+r11    269204b  four-state      --        --        --         --        --     --              ``r11_four_state_fix.rst``
 =====  =======  ==============  ========  ========  =========  ========  =====  ==============  =====================================
 
 WNS and TNS are setup at SS in ``func`` and hold the worst hold slack, with

@@ -39,7 +39,7 @@ have not been measured. The misses found so far stand in `signoff/pending`.
 | line and branch coverage | 90% | 99.2%, 98.6% | r08 | 2e4a33b |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r08 | 049c3ce |
 | gate simulation | every run on both netlists | synthesized netlist passes; final netlist missing, listed in pending | r08 | 9f2dc72 |
-| four-state simulation, no unknown control output | RTL and netlists | RTL passes; synthesized netlist fails (`res_valid` unknown from cycle 790), listed in pending | r09 | d1034de |
+| four-state simulation, no unknown control output | RTL and netlists | RTL and synthesized netlist pass (r09 failed at cycle 790; the peak search's step counts now have a reset) | r11 | 269204b |
 | continuous integration | about 20 minutes | passes in 44 minutes | r10 | cb97734 |
 
 The runs are recorded in `runs/runs.rst`. The picture shows the layout of r06, after the clock tree and global
@@ -47,16 +47,18 @@ routing (the placement alone of r05 is in `runs/img/place.png`): macros in grey,
 orange, the wipe olive, the FFT green, the result output purple and the
 register port pink.
 
+## RTL freeze
+
+The RTL is frozen at commit 269204b. The first full pass through routing
+asked for one change, the reset of the peak search's step counts (runs, r11).
+From this commit on, an RTL change needs a reason from a report, a review
+finding or a failing test, and the commit that makes it names that reason.
+
 ## Open items
 
 - The design has 1.8 times the planned 50,000 cells (runs, r01). No function
   was cut to reach the estimate.
 - Galileo block de-interleaving is not built (design review, C3).
-- The four-state simulation of the synthesized netlist fails: the peak
-  search's `dop_valid` turns unknown when the Doppler record should start,
-  fed by datapath flags that have no reset, and `res_valid` follows
-  (`signoff/pending`, row `four_state`). The RTL run passes, and the
-  sign-off gate simulation from random starts passes.
 - Detailed routing (restart from the global-route database of r06), the GDS,
   the hand-off views (LEF, Liberty, SPEF, SDC) and the whole sign-off run
   with its pending list. Until that run, the sign-off
