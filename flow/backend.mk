@@ -50,9 +50,12 @@ $(BUILD_DIR)/6_final_%.spef: $(BUILD_DIR)/acq_%.lib
 # The command judges the final database and GDS. The project's own checks cover the clock tree, on the
 # parasitics extracted for the views, and the SLVT share of the routed design.
 signoff: final views
-	$(SIGNOFF)
-	ACQ_SPEF=$(BUILD_DIR)/6_final_SS.spef $(MAKE) clock_tree_SS CLOCK_DB=$(BUILD_DIR)/6_final.odb
-	ACQ_SPEF=$(BUILD_DIR)/6_final_FF.spef $(MAKE) clock_tree_FF CLOCK_DB=$(BUILD_DIR)/6_final.odb
-	$(MAKE) slvt_share SLVT_DB=$(BUILD_DIR)/6_final.odb
-	$(MAKE) scan_shift SCAN_NETLIST=$(BUILD_DIR)/6_final.v
-	$(MAKE) four_state FOUR_STATE_NETLIST=$(BUILD_DIR)/6_final.v
+	@status=0; \
+	$(SIGNOFF) || status=1; \
+	ACQ_SPEF=$(BUILD_DIR)/6_final_SS.spef $(MAKE) clock_tree_SS CLOCK_DB=$(BUILD_DIR)/6_final.odb || status=1; \
+	ACQ_SPEF=$(BUILD_DIR)/6_final_FF.spef $(MAKE) clock_tree_FF CLOCK_DB=$(BUILD_DIR)/6_final.odb || status=1; \
+	$(MAKE) slvt_share SLVT_DB=$(BUILD_DIR)/6_final.odb || status=1; \
+	$(MAKE) scan_shift SCAN_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
+	$(MAKE) four_state FOUR_STATE_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check failed or is open, see above"; fi; \
+	exit $$status
