@@ -1,4 +1,4 @@
-.PHONY: cts route final gds views signoff
+.PHONY: cts route eco final gds views signoff
 
 # CLOCK TREE
 cts: $(BUILD_DIR)/4_cts.odb
@@ -10,9 +10,16 @@ route: $(BUILD_DIR)/5_route.odb
 $(eval $(call key,route,$(BUILD_DIR)/4_cts.odb flow/corners.tcl flow/acq.sdc flow/route.tcl))
 $(eval $(call stage,5_route.odb,route))
 
+# ECO ON THE ROUTED DATABASE
+# Clock branches balanced and leaf nets split on extracted parasitics, names made legal for Verilog, hold
+# repaired, the changes routed.
+eco: $(BUILD_DIR)/5_eco.odb
+$(eval $(call key,eco,$(BUILD_DIR)/5_route.odb flow/corners.tcl flow/acq.sdc flow/eco.tcl))
+$(eval $(call stage,5_eco.odb,eco))
+
 # FINAL VIEWS
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
-$(eval $(call key,final,$(BUILD_DIR)/5_route.odb flow/corners.tcl flow/acq.sdc flow/final.tcl))
+$(eval $(call key,final,$(BUILD_DIR)/5_eco.odb flow/corners.tcl flow/acq.sdc flow/final.tcl))
 $(eval $(call stage,6_final.odb,final))
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb
 

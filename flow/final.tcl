@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/corners.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 design_settings
 set ::clock_tree_built 1
 # The report below is the functional mode's, with scan_en held at 0.
