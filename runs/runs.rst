@@ -18,10 +18,12 @@ r08    049c3ce  bench, mutants  --        --        --         --        --     
 r09    d1034de  four-state      --        --        --         --        --     --              ``r09_four_state.rst``
 r10    cb97734  CI, clean       --        --        --         --        --     --              ``r10_ci_clean_clone.rst``
 r11    269204b  four-state      --        --        --         --        --     --              ``r11_four_state_fix.rst``
+r12    269204b  route, sign-off -8.8      -16.2     -41.1      0         0      12,522 cells   ``r12_route_and_first_signoff.rst``
 =====  =======  ==============  ========  ========  =========  ========  =====  ==============  =====================================
 
 WNS and TNS are setup at SS in ``func`` and hold the worst hold slack, with
 ideal clocks up to r05 and with the built tree and global-route parasitics in
-r06. The DRC figure of r07 is the router's count when the run
-stopped, not a final count. r08 to r10 decided the tests and CI rather than
+r06, and the sign-off's figures on extracted parasitics from r12 on. The DRC
+figure of r07 is the router's count when the run stopped, not a final count;
+from r12 on it is the router's final count, and the sign-off's deck passed. r08 to r10 decided the tests and CI rather than
 the layout.
