@@ -56,9 +56,11 @@ $(BUILD_DIR)/6_final_%.spef: $(BUILD_DIR)/acq_%.lib
 # SIGN-OFF
 # The command judges the final database and GDS. The project's own checks cover the clock tree, on the
 # parasitics extracted for the views, and the SLVT share of the routed design.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, the figures that later runs are held to.
+SIGNOFF_FLAGS ?=
 signoff: final views
 	@status=0; \
-	$(SIGNOFF) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	ACQ_SPEF=$(BUILD_DIR)/6_final_SS.spef $(MAKE) clock_tree_SS CLOCK_DB=$(BUILD_DIR)/6_final.odb || status=1; \
 	ACQ_SPEF=$(BUILD_DIR)/6_final_FF.spef $(MAKE) clock_tree_FF CLOCK_DB=$(BUILD_DIR)/6_final.odb || status=1; \
 	$(MAKE) slvt_share SLVT_DB=$(BUILD_DIR)/6_final.odb || status=1; \
@@ -66,3 +68,12 @@ signoff: final views
 	$(MAKE) four_state FOUR_STATE_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed or is open, see above"; fi; \
 	exit $$status
+
+# PEAK-CASE IR PICTURES
+# The static drop of each rail at the workload's power, from the node voltages of the sign-off's ir check, at
+# the typical corner's 0.7 V.
+IR_DIR ?= build/signoff/acq/ir
+.PHONY: ir_pictures
+ir_pictures:
+	python3 scripts/ir_picture.py $(IR_DIR)/VDD.voltage.csv 0.7 runs/img/ir_VDD.png
+	python3 scripts/ir_picture.py $(IR_DIR)/VSS.voltage.csv 0 runs/img/ir_VSS.png
