@@ -116,12 +116,19 @@ proc extract {stage} {
   report_corners $stage
 }
 
-# Cells placed before the change stay where they are while the new ones are legalized.
+# Cells placed before the change stay where they are while new and resized ones are legalized. The cells
+# that were there at the start are noted once; a resized one is taken off the list.
+proc note_placed_cells {} {
+  array unset ::placed_before
+  foreach inst [[ord::get_db_block] getInsts] {
+    set ::placed_before($inst) 1
+  }
+}
 proc place_new_cells {} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[info exists ::placed_before($inst)] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -130,6 +137,7 @@ proc place_new_cells {} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  note_placed_cells
 }
 
 proc route_changes {} {
@@ -180,9 +188,12 @@ proc buffer_delay {buffer} {
                 [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
 }
 
-# A late branch loses delay buffers while that brings its middle nearer the target. An early branch, or a
-# register that comes more than 30 ps before the target, gets BUFx2 delay buffers in front of its root or its
-# clock pin, about 16 ps each, until it is within one buffer of the target.
+# A late branch has the delay buffers in front of its root made faster, nearest the root first, while its
+# middle lies more than 8 ps after the target: each BUFx2 becomes a BUFx12f, which drives the branch's long
+# wire to the gate in about half the time. (Taking the buffers out and destroying their nets in this session
+# crashed the router.) An early branch, or a register that comes more than 30 ps before the target, gets BUFx2
+# delay buffers in front of its root or its clock pin, about 16 ps each, until it is within one buffer of the
+# target.
 set step 16.0
 set removals {}
 set insertions {}
@@ -192,9 +203,10 @@ dict for {branch middle} $middles {
   set excess [expr {$middle - $target}]
   if {$excess > 8.0} {
     foreach buffer [delay_chain $root] {
+      if {$excess <= 8.0} break
       set delay [buffer_delay $buffer]
-      if {$excess < $delay / 2.0} break
-      set excess [expr {$excess - $delay}]
+      # A faster buffer is expected to save about half of the present delay.
+      set excess [expr {$excess - $delay / 2.0}]
       lappend removals [list $buffer $delay $branch]
     }
   } elseif {$excess < -8.0} {
@@ -214,25 +226,19 @@ dict for {branch pins} [branch_arrivals] {
 }
 
 remove_fillers
+note_placed_cells
 global_route -start_incremental
+set fast_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 foreach entry $removals {
   lassign $entry buffer delay branch
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
+  puts [format "stage eco: %s (%.1f ps) in front of %s made a BUFx12f" [$buffer getName] $delay $branch]
+  $buffer swapMaster $fast_buffer
+  unset ::placed_before($buffer)
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      destroy_wire [$iterm getNet]
     }
   }
-  puts [format "stage eco: %s (%.1f ps) taken out in front of %s" [$buffer getName] $delay $branch]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-  destroy_wire $input
 }
 set added 0
 foreach entry $insertions {
@@ -248,7 +254,7 @@ foreach entry $insertions {
     incr added
   }
 }
-puts [format "stage eco: %d delay buffers taken out, %d put in" [llength $removals] $added]
+puts [format "stage eco: %d delay buffers made faster, %d put in" [llength $removals] $added]
 
 # CLOCK SLEW
 # Some leaf nets of the tree span up to 75 um, and their far registers see a clock slew of up to 85 ps at the
