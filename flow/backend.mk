@@ -15,7 +15,9 @@ $(eval $(call stage,5_route.odb,route))
 # repaired, the changes routed.
 eco: $(BUILD_DIR)/5_eco.odb
 $(eval $(call key,eco,$(BUILD_DIR)/5_route.odb flow/corners.tcl flow/acq.sdc flow/eco.tcl))
-$(eval $(call stage,5_eco.odb,eco))
+$(eval $(call stage,5_eco_grt.odb,eco))
+$(eval $(call key,eco_route,$(BUILD_DIR)/5_eco_grt.odb flow/corners.tcl flow/acq.sdc flow/eco_route.tcl))
+$(eval $(call stage,5_eco.odb,eco_route))
 
 # FINAL VIEWS
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds

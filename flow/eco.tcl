@@ -15,9 +15,9 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # The clock tree stage balanced its branches on placement estimates with the clock wires on M5. On the routed
 # and extracted design the branches came apart: the ACS array's gated branch about 50 ps after the others,
 # and one register on an upper tree net 40 ps before them, which broke the skew limit. This stage times the
-# extracted routing as sign-off does (the parasitics written to SPEF and read back for each corner), takes
-# out the delay buffers in front of a branch that comes late, puts delay in front of a branch or a single
-# register that comes early, routes the change, and repairs any hold miss that is then left.
+# extracted routing as sign-off does (the parasitics written to SPEF and read back for each corner), makes the
+# delay buffers in front of a late branch faster, puts delay in front of a branch or a single register that
+# comes early, splits the longest leaf nets, and routes the change globally.
 
 # NAMES
 # Verilog has one name space for a module's nets and instances, and the tree stage named each trunk and macro
@@ -138,13 +138,6 @@ proc place_new_cells {} {
     $inst setPlacementStatus PLACED
   }
   note_placed_cells
-}
-
-proc route_changes {} {
-  global reports build
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-  detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/logs/eco_maze.log \
-    -droute_end_iter 64 -verbose 1
 }
 
 proc destroy_wire {net} {
@@ -310,33 +303,10 @@ foreach net $slow_nets {
     -location [list $x $y] -buffer_name clk_eco_split_$added
   incr added
 }
-if {[llength $removals] || $added} {
-  place_new_cells
-  route_changes
-  extract eco_skew
-  report_branches eco_skew
-}
-
-# HOLD
-# Hold misses left on the extracted parasitics are repaired with buffers, and the new cells are routed.
-if {[sta::worst_slack -min -corner SS] < 0 || [sta::worst_slack -min -corner FF] < 0} {
-  global_route -start_incremental
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-  place_new_cells
-  route_changes
-  extract eco_hold
-  report_branches eco_hold
-}
-
-# FILL
-set fill_cells {}
-foreach vt {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_antennas -report_file $reports/eco_antennas.txt
-write_db $build/5_eco.odb
+# ROUTING OF THE CHANGE
+# The new and resized cells are legalized and the changed nets get global routes here. Detailed routing runs
+# in a session of its own (flow/eco_route.tcl): in this session, after the edits, the router crashed twice
+# while reading the guides.
+place_new_cells
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+write_db $build/5_eco_grt.odb
