@@ -11,13 +11,10 @@ $(eval $(call key,route,$(BUILD_DIR)/4_cts.odb flow/corners.tcl flow/acq.sdc flo
 $(eval $(call stage,5_route.odb,route))
 
 # ECO ON THE ROUTED DATABASE
-# Clock branches balanced and leaf nets split on extracted parasitics, names made legal for Verilog, hold
-# repaired, the changes routed.
+# Nets renamed so that the netlist is legal Verilog, and the clock branches reported on extracted parasitics.
 eco: $(BUILD_DIR)/5_eco.odb
 $(eval $(call key,eco,$(BUILD_DIR)/5_route.odb flow/corners.tcl flow/acq.sdc flow/eco.tcl))
-$(eval $(call stage,5_eco_grt.odb,eco))
-$(eval $(call key,eco_route,$(BUILD_DIR)/5_eco_grt.odb flow/corners.tcl flow/acq.sdc flow/eco_route.tcl))
-$(eval $(call stage,5_eco.odb,eco_route))
+$(eval $(call stage,5_eco.odb,eco))
 
 # FINAL VIEWS
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
