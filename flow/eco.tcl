@@ -5,6 +5,8 @@ read_db $build/5_route.odb
 design_settings
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/acq.sdc
+# As in the routing stage: scan_en is free, and its setup belongs to neither mode.
+set_false_path -setup -from [get_ports scan_en]
 set block [ord::get_db_block]
 
 # ECO ON THE ROUTED DATABASE
@@ -74,7 +76,8 @@ proc branch_arrivals {} {
   foreach pin [all_registers -clock_pins] {
     set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net eq "NULL" || ![info exists ::branch_of([$net getName])]} continue
-    dict lappend arrivals $::branch_of([$net getName]) [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    dict lappend arrivals $::branch_of([$net getName]) \
+      [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
   }
   return $arrivals
 }

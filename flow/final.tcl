@@ -19,6 +19,13 @@ write_verilog $build/6_final.v
 
 # PARASITICS
 # The views are written first, because extraction drops the router's patches.
+# They are written to SPEF and read back for each corner, as sign-off times the design. Annotated straight
+# from the extraction, the r12 routing read -49.2 ps of hold slack at SS, against +8.4 ps read back (runs,
+# r13).
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/6_final.spef
+}
 report_corners final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
