@@ -72,7 +72,13 @@ signoff: final views
 # The static drop of each rail at the workload's power, from the node voltages of the sign-off's ir check, at
 # the typical corner's 0.7 V.
 IR_DIR ?= build/signoff/acq/ir
-.PHONY: ir_pictures
+.PHONY: ir_pictures final_picture
 ir_pictures:
 	python3 scripts/ir_picture.py $(IR_DIR)/VDD.voltage.csv 0.7 runs/img/ir_VDD.png
 	python3 scripts/ir_picture.py $(IR_DIR)/VSS.voltage.csv 0 runs/img/ir_VSS.png
+
+# LAYOUT PICTURE OF THE FINAL DATABASE
+# Macros and standard cells coloured by unit, drawn from the final DEF (fill and taps left out).
+final_picture: runs/img/final.png
+runs/img/final.png: $(BUILD_DIR)/6_final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/6_final.def $@ 900
