@@ -8,44 +8,49 @@ re-encodes the bits to wipe the data signs from the last 256 sums, and takes
 a 256-point FFT of them. It returns the decoded bits, the refined Doppler bin
 and the peak power. It is one flat ASAP7 block at 900 MHz with 12 SRAM macros.
 
-![layout after the clock tree and global routing](runs/img/global_route.png)
+![final layout, standard cells coloured by unit](runs/img/final.png)
 
 ## Targets and results
 
-Nothing is signed off: no whole `signoff run` has been made, because the
-design is not routed yet. The checks of the sources pass (bench, coverage,
-mutants, and the early constraint run in CI). The layout results reach global
-routing with the clock tree built (r06). Detailed routing stopped unfinished
-(r07), so DRC, LVS, extracted timing, power and IR at the workload's power
-have not been measured. The misses found so far stand in `signoff/pending`.
+Nothing is signed off. The whole `signoff run` of the routed design (r14)
+ends in `SIGNOFF FAIL`: 25 checks pass, among them slack in `func` and
+`shift` at SS, TT and FF, DRC, LVS, routing, equivalence, crossings, power
+and gate simulation of both netlists. Two checks fail: the clock slew at 22
+register pins and the static drop on VSS. The project's clock tree check
+fails on skew at SS. All three stand in `signoff/pending` with their causes.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, placed | 1.111 ns at SS, 0.63 V, 100 C | setup WNS +17.8 ps, hold +26.6 ps, ideal clock | r05 | 9cad382 |
-| setup and hold after the tree | no violation | SS setup +5.1 ps, hold +13.2 ps; FF hold +9.3 ps (global-route estimates) | r06 | 998fae0 |
-| insertion delay, skew | 350 ps, 80 ps | SS 334 / 66 ps, FF 233 / 56 ps (placement estimates, M5 clock wires); 406 / 111 ps at SS with the default estimate, listed in pending | r06 | 998fae0 |
-| global route | no overflow | 0 overflow | r06 | 998fae0 |
-| DRC, LVS, antennas | clean | not measured: routing stopped at 1,631 router violations in its third pass | r07 | 998fae0 |
-| static IR at the workload's power | 2.4% per rail | not measured | | |
+| setup, extracted | no violation, 1.111 ns at SS | func: SS +26.8 ps, TT +293.7 ps, FF +358.9 ps; shift: +647.0 ps at SS | r14 | 7a7f842 |
+| hold, extracted | no violation | SS +8.4 ps, TT +7.3 ps, FF +2.0 ps, in both modes | r14 | 7a7f842 |
+| insertion delay, skew (own check) | 350 ps, 80 ps | SS 342.9 ps, 108.0 ps (skew fails, pending); FF 230.7 ps, 77.2 ps | r14 | 7a7f842 |
+| clock slew | 60 ps | 81.3 ps at TT at 22 register pins (fails, pending) | r14 | 7a7f842 |
+| global route | no overflow | 0 overflow | r12 | 269204b |
+| detailed route | clean | 0 violations in 7 passes (36 minutes) | r12 | 269204b |
+| DRC, LVS, antennas | clean | DRC clean on 77 of 384 windows; LVS by metal and vias (no LVS deck for ASAP7); ASAP7 has no antenna rules | r14 | 7a7f842 |
+| power at the workload | (grid sized for 20 mW of logic) | 113.0 mW: 76.8 mW macros, 36.2 mW logic (5.0 clock, 13.5 sequential, 17.6 combinational), 1.8 mW leakage | r14 | 7a7f842 |
+| static IR at the workload's power | 2.4% per rail | VDD 1.96%; VSS 2.68% (fails, pending) | r14 | 7a7f842 |
 | static IR, grid only, 1.25 x plan power | 3% per rail | VDD 1.09%, VSS 1.92% | r03 | c7edc0c |
-| throughput | at most 520 cycles per candidate | 518 | r08 (bench `workload`) | d1034de |
+| throughput | at most 520 cycles per candidate | 518 | r14 (bench `workload`) | 7a7f842 |
 | interleaved candidates | about 1,100 cycles per candidate | 1,097 | bench `interleave` | 049c3ce |
-| cells as placed | about 50,000 | 89,644 (1.8 times the plan) | r05 | 9cad382 |
-| starting utilization | 54% | 54.01% | r04 | 9f2dc72 |
-| outline | 3:2 | 239.76 x 159.84 um | r04 | 9f2dc72 |
-| SLVT share | at most 32% of cells | 22.4% | r05 | 9cad382 |
-| scan | 16 chains, one on reg_clk, shift through every chain | 16 chains, shift simulation passes on the scan database | r05 | 9cad382 |
-| bench on the RTL | 12 runs pass | 12 of 12 | r08 | d1034de |
-| line and branch coverage | 90% | 99.2%, 98.6% | r08 | 2e4a33b |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r08 | 049c3ce |
-| gate simulation | every run on both netlists | synthesized netlist passes; final netlist missing, listed in pending | r08 | 9f2dc72 |
-| four-state simulation, no unknown control output | RTL and netlists | RTL and synthesized netlist pass (r09 failed at cycle 790; the peak search's step counts now have a reset) | r11 | 269204b |
+| cells | about 50,000 as placed; ceiling 100,000 synthesized | 93,145 synthesized, 95,172 placed with tree and repair buffers (1.9 times the plan) | r14 | 7a7f842 |
+| area | | 12,522 um2 of cells, 7,584 um2 of macros | r14 | 7a7f842 |
+| starting utilization, outline | 54%, 3:2 | 54.04%; die 239.76 x 159.84 um, core 235.44 x 155.52 um | r12 | 269204b |
+| SLVT share | at most 32% of cells | 21.85% | r14 | 7a7f842 |
+| scan | 16 chains, one on reg_clk, shift through every chain | 16 chains, shift simulation passes on the final netlist | r14 | 7a7f842 |
+| bench on the RTL | every run passes | 16 of 16 items | r14 | 7a7f842 |
+| line and branch coverage | 90% | 99.3%, 98.6% | r14 | 7a7f842 |
+| mutants | 85% and 70% | 93.3% and 95.0% | r14 | 7a7f842 |
+| gate simulation | every run on both netlists, MBIST included | 24 of 24 | r14 | 7a7f842 |
+| four-state simulation, no unknown control output | RTL and netlists | RTL, synthesized and final netlist pass | r11, r14 | 269204b, 7a7f842 |
 | continuous integration | about 20 minutes | passes in 44 minutes | r10 | cb97734 |
 
-The runs are recorded in `runs/runs.rst`. The picture shows the layout of r06, after the clock tree and global
-routing (the placement alone of r05 is in `runs/img/place.png`): macros in grey, the input stage blue, the ACS array red, the trace-back
-orange, the wipe olive, the FFT green, the result output purple and the
-register port pink.
+The runs are recorded in `runs/runs.rst`. The picture shows the final
+layout of r14: macros in grey, the input stage blue, the ACS array red, the
+trace-back orange, the wipe olive, the FFT green, the result output purple
+and the register port pink. The peak-case IR maps of each rail are
+`runs/img/ir_VDD.png` and `runs/img/ir_VSS.png` (blue no drop, red the
+worst: 13.7 mV on VDD, 18.7 mV on VSS).
 
 ## RTL freeze
 
@@ -56,18 +61,24 @@ finding or a failing test, and the commit that makes it names that reason.
 
 ## Open items
 
-- The design has 1.8 times the planned 50,000 cells (runs, r01). No function
-  was cut to reach the estimate.
+- Clock skew at SS is 108.0 ps against 80 (own check, `clock_tree`). The
+  tree stage balanced its branches on placement estimates; once routed, the
+  ACS array's gated branch arrives about 50 ps after the median branch, and
+  `u_fft/u_peak/ratio` hangs on an upper tree net 40 ps early (runs, r13).
+  The fix belongs in the tree stage and needs a new route. An ECO on the
+  routed database did not route (r13).
+- Clock slew at TT is 81.3 ps against 60 at 22 register pins, on four leaf
+  nets that span up to 75 um (`acq:clocks:slew/*`). The tree stage is to cap
+  a leaf net's span.
+- Static drop on VSS is 2.68% against 2.4% at the workload's power, at the
+  top-left macro, about 60 um from the nearest VSS bump (`acq:ir:drop/VSS`).
+  The grid was sized for 20 mW of logic; the logic draws 36.2 mW.
+- The hand-off views (Liberty at SS, TT and FF, LEF abstract, SPEF, SDC) are
+  written by `make views` but were not checked against the routed design.
+- The design has 1.9 times the planned 50,000 cells (runs, r01, r14). No
+  function was cut to reach the estimate.
 - Galileo block de-interleaving is not built (design review, C3).
-- Detailed routing (restart from the global-route database of r06), the GDS,
-  the hand-off views (LEF, Liberty, SPEF, SDC) and the whole sign-off run
-  with its pending list. Until that run, the sign-off
-  checks that need a layout (timing with extracted parasitics, DRC, LVS, IR
-  at the workload's power, equivalence, crossings on the final netlist) have
-  not been run.
-- The clock figures rest on placement estimates with the tree's wires on M5;
-  the same tree reads 406 ps and 111 ps at SS with the platform's default
-  wire estimate. Extracted parasitics decide.
+- The DRC deck runs on 77 of the die's 384 windows, drawn at random.
 - Continuous integration takes 44 minutes against the 20 it aims at, half of
   it global placement.
 - The macros' Liberty views are typical only, so every figure that rests on
@@ -88,7 +99,10 @@ about 40 minutes, most of it global placement.
 | target | what it does |
 |---|---|
 | `make ci` | the test command |
-| `make synth`, `floorplan`, `pdn`, `place`, `scan` | the flow stages, each saved as a database under `build/acq/` |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `route`, `eco`, `final` | the flow stages, each saved as a database under `build/acq/` |
+| `make gds`, `views` | the GDS streamed from the final DEF, and the hand-off views |
+| `make signoff` | rebuilds everything from synthesis, runs `signoff run` whole and every project check on the final design; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make ir_pictures`, `final_picture` | the IR maps of each rail from the sign-off's node voltages, and the final layout picture |
 | `make flow_checks` | unmatched constraints, unconstrained endpoints, illegal macros, open supply pins |
 | `make scan_shift` | shift simulation through all 16 chains |
 | `make four_state`, `slvt_share`, `clock_tree` | the project's own checks of a netlist or database |
