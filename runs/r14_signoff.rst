@@ -66,3 +66,17 @@ Project checks
 * SLVT share 21.85% (20,791 cells): pass.
 * Scan shift through 16 chains on the final netlist, 699 shifts: pass.
 * Four-state simulation of the final netlist: pass.
+
+Bad inputs
+----------
+
+At commit edeb28d, on the same build, each project check was run once on an
+input that it must reject (``make four_state_bad slvt_share_bad
+clock_tree_bad scan_shift_bad``, the clock case on the final database)::
+
+  four_state fails on an unknown cfg_ack, as it must
+  slvt_share fails on a design of SLVT cells, as it must
+  clock_tree fails without a tree and above a 100 ps limit, as it must
+  scan_shift fails on two swapped SI pins, as it must
+
+The floorplan and flow checks run on their bad inputs in ``make ci``.
