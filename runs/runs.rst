@@ -22,11 +22,11 @@ r12    269204b  route, sign-off -8.8      -16.2     -41.1      0         0      
 r13    802cc8e  clock ECO       --        --        --         --        --     --              ``r13_clock_eco_attempts.rst``
 r14    7a7f842  sign-off        +26.8     0.0       +2.0       0         0      12,522 cells,   ``r14_signoff.rst``
                                                                                  7,584 macros
+r15    ebfa906  CI, clean       --        --        --         --        --     --              ``r15_ci_clean_clone.rst``
 =====  =======  ==============  ========  ========  =========  ========  =====  ==============  =====================================
 
 WNS and TNS are setup at SS in ``func`` and hold the worst hold slack, with
 ideal clocks up to r05 and with the built tree and global-route parasitics in
 r06, and the sign-off's figures on extracted parasitics from r12 on. The DRC
 figure of r07 is the router's count when the run stopped, not a final count;
-from r12 on it is the router's final count, and the sign-off's deck passed. r08 to r10 decided the tests and CI rather than
-the layout.
+from r12 on it is the router's final count, and the sign-off's deck passed. r08 to r11 and r15 decided the tests and CI rather than the layout.

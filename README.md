@@ -43,7 +43,7 @@ fails on skew at SS. All three stand in `signoff/pending` with their causes.
 | mutants | 85% and 70% | 93.3% and 95.0% | r14 | 7a7f842 |
 | gate simulation | every run on both netlists, MBIST included | 24 of 24 | r14 | 7a7f842 |
 | four-state simulation, no unknown control output | RTL and netlists | RTL, synthesized and final netlist pass | r11, r14 | 269204b, 7a7f842 |
-| continuous integration | about 20 minutes | passes in 44 minutes | r10 | cb97734 |
+| continuous integration | about 20 minutes | passes in 25 minutes from a clean clone | r15 | ebfa906 |
 
 The runs are recorded in `runs/runs.rst`. The picture shows the final
 layout of r14: macros in grey, the input stage blue, the ACS array red, the
@@ -79,8 +79,8 @@ finding or a failing test, and the commit that makes it names that reason.
   function was cut to reach the estimate.
 - Galileo block de-interleaving is not built (design review, C3).
 - The DRC deck runs on 77 of the die's 384 windows, drawn at random.
-- Continuous integration takes 44 minutes against the 20 it aims at, half of
-  it global placement.
+- Continuous integration takes 25 minutes against the 20 it aims at, half of
+  it global placement (r15).
 - The macros' Liberty views are typical only, so every figure that rests on
   them is an estimate.
 - Three mutants survive because the logic they change is redundant as seen
@@ -94,7 +94,7 @@ sign-off checks of the sources (`lock`, `design`, `bench`, `mutants`,
 `coverage`), the unit benches, the flow through placement and scan stitching, the flow checks,
 `signoff run --early` on the scan database and the floorplan check, each of
 the project's checks also once on a bad input that it must reject. It takes
-about 40 minutes, most of it global placement.
+about 25 minutes, half of it global placement.
 
 | target | what it does |
 |---|---|
