@@ -66,7 +66,8 @@ proc trunk_buffer {name master x y input} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
+  # Verilog has one name space for nets and instances, so the net does not take the buffer's name.
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   return $buffer
@@ -99,7 +100,8 @@ foreach gate $gates {
 clock_tree_synthesis -clk_nets $clock_nets \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf BUFx16f_ASAP7_75t_SL \
-  -sink_clustering_enable -sink_clustering_size 30 -balance_levels -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 30 \
+  -balance_levels -repair_clock_nets
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each macro gets a buffer of its own on the net that drives the nearest leaf buffer of the ungated tree, so
@@ -161,7 +163,7 @@ foreach iterm $macro_clock_pins {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent
-  set net [odb::dbNet_create $block clk_macro_$macro_buffers]
+  set net [odb::dbNet_create $block clk_macro_${macro_buffers}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
@@ -219,7 +221,7 @@ foreach gate $gates {
 set delay_buffers 0
 set step 15.0
 set target ""
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   set middles [branch_middles]
   if {$target eq ""} {
     set target [tcl::mathfunc::max {*}[dict values $middles]]
@@ -245,8 +247,29 @@ for {set round 0} {$round < 3} {incr round} {
     puts [format "  %-45s %6.1f ps" $name $middle]
   }
   if {!$added} break
+  # The delay buffers are legalized before the branches are measured again: placed at their gate, they read
+  # early, and once legalized in a full region some of them drive a long wire.
+  detailed_placement
   estimate_parasitics -placement
 }
+# A register that the tree builder hung on an upper tree net comes early; each one more than 30 ps before
+# the target gets BUFx2 delay buffers at its clock pin.
+set single 0
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival >= $target - 30.0} continue
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {![info exists ::branch_of([[$db_pin getNet] getName])]} continue
+  lassign [[$db_pin getInst] getLocation] x y
+  for {set i [expr {int(($target - $arrival) / $step)}]} {$i > 0} {incr i -1} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets [$net getName]] -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clk_delay_$delay_buffers
+    incr delay_buffers
+    incr single
+  }
+}
+puts "stage cts: $single delay buffers in front of single registers that came early"
 detailed_placement
 
 # TIMING REPAIR
