@@ -291,11 +291,10 @@ register tree. Budget: 260 ps for the buffered tree, 60 ps for the gate
 stage, and 60 ps of skew, inside the caps of 350 ps insertion and 80 ps
 skew at every corner.
 
-Measured on the routed and extracted design (runs, r14): 342.9 ps insertion
-and 108.0 ps skew at SS, 230.7 ps and 77.2 ps at FF. The skew at SS misses
-the cap: the tree stage balances its branches on placement estimates, and
-once routed the ACS array's gated branch arrives about 50 ps after the
-median branch (runs, r13).
+Measured on the routed and extracted design (runs, r16): 314.8 ps insertion
+and 60.7 ps skew at SS, 212.7 ps and 41.2 ps at FF. The tree stage measures
+its branches again after legalizing its delay buffers; without that, the
+first routed tree read 108.0 ps of skew at SS (runs, r13 and r14).
 
 Power grid
 ----------
@@ -331,7 +330,7 @@ Static drop scales with current, so the check at the workload's own power uses
 3% / 1.25 = 2.4%. The plan expects about 20 mW of logic and 41 mW of macros at
 the typical corner (3.5 mW for each 256x64 macro and 3 mW for each 128x64).
 
-Measured on the final netlist over the workload (runs, r14): 113.0 mW, of
-which 36.2 mW of logic and 76.8 mW of macros, and a static drop of 1.96% on
+Measured on the final netlist over the workload (runs, r16): 113.1 mW, of
+which 36.3 mW of logic and 76.8 mW of macros, and a static drop of 1.96% on
 VDD and 2.68% on VSS, the latter at the top-left macro, about 60 um from the
 nearest VSS bump.

@@ -23,6 +23,8 @@ r13    802cc8e  clock ECO       --        --        --         --        --     
 r14    7a7f842  sign-off        +26.8     0.0       +2.0       0         0      12,522 cells,   ``r14_signoff.rst``
                                                                                  7,584 macros
 r15    ebfa906  CI, clean       --        --        --         --        --     --              ``r15_ci_clean_clone.rst``
+r16    55f87f6  tree, sign-off  +29.9     0.0       +1.9       0         0      12,552 cells,   ``r16_clock_tree_fix.rst``
+                                                                                 7,584 macros
 =====  =======  ==============  ========  ========  =========  ========  =====  ==============  =====================================
 
 WNS and TNS are setup at SS in ``func`` and hold the worst hold slack, with

@@ -12,45 +12,46 @@ and the peak power. It is one flat ASAP7 block at 900 MHz with 12 SRAM macros.
 
 ## Targets and results
 
-Nothing is signed off. The whole `signoff run` of the routed design (r14)
-ends in `SIGNOFF FAIL`: 25 checks pass, among them slack in `func` and
+Nothing is signed off. The whole `signoff run` of the routed design (r16)
+ends in `SIGNOFF OPEN`: 26 checks pass, among them slack in `func` and
 `shift` at SS, TT and FF, DRC, LVS, routing, equivalence, crossings, power
-and gate simulation of both netlists. Two checks fail: the clock slew at 22
-register pins and the static drop on VSS. The project's clock tree check
-fails on skew at SS. All three stand in `signoff/pending` with their causes.
+and gate simulation of both netlists; the run renewed `runs/signoff.csv`.
+Two checks fail and stand in
+`signoff/pending` with their causes: the clock slew at 3 register pins and
+the static drop on VSS. The project's own checks all pass.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| setup, extracted | no violation, 1.111 ns at SS | func: SS +26.8 ps, TT +293.7 ps, FF +358.9 ps; shift: +647.0 ps at SS | r14 | 7a7f842 |
-| hold, extracted | no violation | SS +8.4 ps, TT +7.3 ps, FF +2.0 ps, in both modes | r14 | 7a7f842 |
-| insertion delay, skew (own check) | 350 ps, 80 ps | SS 342.9 ps, 108.0 ps (skew fails, pending); FF 230.7 ps, 77.2 ps | r14 | 7a7f842 |
-| clock slew | 60 ps | 81.3 ps at TT at 22 register pins (fails, pending) | r14 | 7a7f842 |
-| global route | no overflow | 0 overflow | r12 | 269204b |
-| detailed route | clean | 0 violations in 7 passes (36 minutes) | r12 | 269204b |
-| DRC, LVS, antennas | clean | DRC clean on 77 of 384 windows; LVS by metal and vias (no LVS deck for ASAP7); ASAP7 has no antenna rules | r14 | 7a7f842 |
-| power at the workload | (grid sized for 20 mW of logic) | 113.0 mW: 76.8 mW macros, 36.2 mW logic (5.0 clock, 13.5 sequential, 17.6 combinational), 1.8 mW leakage | r14 | 7a7f842 |
-| static IR at the workload's power | 2.4% per rail | VDD 1.96%; VSS 2.68% (fails, pending) | r14 | 7a7f842 |
+| setup, extracted | no violation, 1.111 ns at SS | func: SS +29.9 ps, TT +301.3 ps, FF +365.8 ps; shift: +657.5 ps at SS | r16 | 55f87f6 |
+| hold, extracted | no violation | SS +5.4 ps, TT +5.2 ps, FF +1.9 ps, in both modes | r16 | 55f87f6 |
+| insertion delay, skew (own check) | 350 ps, 80 ps | SS 314.8 ps, 60.7 ps; FF 212.7 ps, 41.2 ps | r16 | 55f87f6 |
+| clock slew | 60 ps | 67.7 ps at TT at 3 register pins (fails, pending; 81.3 ps at 22 pins in r14) | r16 | 55f87f6 |
+| global route | no overflow | 0 overflow | r16 | 55f87f6 |
+| detailed route | clean | 0 violations in 4 passes | r16 | 55f87f6 |
+| DRC, LVS, antennas | clean | DRC clean on 77 of 384 windows; LVS by metal and vias (no LVS deck for ASAP7); ASAP7 has no antenna rules | r16 | 55f87f6 |
+| power at the workload | (grid sized for 20 mW of logic) | 113.1 mW: 76.8 mW macros, 36.3 mW logic (5.1 clock, 13.5 sequential, 17.7 combinational), 1.8 mW leakage | r16 | 55f87f6 |
+| static IR at the workload's power | 2.4% per rail | VDD 1.96%; VSS 2.68% (fails, pending) | r16 | 55f87f6 |
 | static IR, grid only, 1.25 x plan power | 3% per rail | VDD 1.09%, VSS 1.92% | r03 | c7edc0c |
 | throughput | at most 520 cycles per candidate | 518 | r14 (bench `workload`) | 7a7f842 |
 | interleaved candidates | about 1,100 cycles per candidate | 1,097 | bench `interleave` | 049c3ce |
-| cells | about 50,000 as placed; ceiling 100,000 synthesized | 93,145 synthesized, 95,172 placed with tree and repair buffers (1.9 times the plan) | r14 | 7a7f842 |
-| area | | 12,522 um2 of cells, 7,584 um2 of macros | r14 | 7a7f842 |
+| cells | about 50,000 as placed; ceiling 100,000 synthesized | 93,145 synthesized, 95,552 placed with tree and repair buffers (1.9 times the plan) | r16 | 55f87f6 |
+| area | | 12,552 um2 of cells, 7,584 um2 of macros | r16 | 55f87f6 |
 | starting utilization, outline | 54%, 3:2 | 54.04%; die 239.76 x 159.84 um, core 235.44 x 155.52 um | r12 | 269204b |
-| SLVT share | at most 32% of cells | 21.85% | r14 | 7a7f842 |
-| scan | 16 chains, one on reg_clk, shift through every chain | 16 chains, shift simulation passes on the final netlist | r14 | 7a7f842 |
+| SLVT share | at most 32% of cells | 21.80% | r16 | 55f87f6 |
+| scan | 16 chains, one on reg_clk, shift through every chain | 16 chains, shift simulation passes on the final netlist | r16 | 55f87f6 |
 | bench on the RTL | every run passes | 16 of 16 items | r14 | 7a7f842 |
 | line and branch coverage | 90% | 99.3%, 98.6% | r14 | 7a7f842 |
 | mutants | 85% and 70% | 93.3% and 95.0% | r14 | 7a7f842 |
-| gate simulation | every run on both netlists, MBIST included | 24 of 24 | r14 | 7a7f842 |
+| gate simulation | every run on both netlists, MBIST included | 24 of 24 | r16 | 55f87f6 |
 | four-state simulation, no unknown control output | RTL and netlists | RTL, synthesized and final netlist pass | r11, r14 | 269204b, 7a7f842 |
 | continuous integration | about 20 minutes | passes in 25 minutes from a clean clone | r15 | ebfa906 |
 
 The runs are recorded in `runs/runs.rst`. The picture shows the final
-layout of r14: macros in grey, the input stage blue, the ACS array red, the
+layout of r16: macros in grey, the input stage blue, the ACS array red, the
 trace-back orange, the wipe olive, the FFT green, the result output purple
 and the register port pink. The peak-case IR maps of each rail are
-`runs/img/ir_VDD.png` and `runs/img/ir_VSS.png` (blue no drop, red the
-worst: 13.7 mV on VDD, 18.7 mV on VSS).
+`runs/img/ir_VDD.png` and `runs/img/ir_VSS.png` (r16; blue no drop, red
+the worst: 13.7 mV on VDD, 18.8 mV on VSS).
 
 ## RTL freeze
 
@@ -61,18 +62,14 @@ finding or a failing test, and the commit that makes it names that reason.
 
 ## Open items
 
-- Clock skew at SS is 108.0 ps against 80 (own check, `clock_tree`). The
-  tree stage balanced its branches on placement estimates; once routed, the
-  ACS array's gated branch arrives about 50 ps after the median branch, and
-  `u_fft/u_peak/ratio` hangs on an upper tree net 40 ps early (runs, r13).
-  The fix belongs in the tree stage and needs a new route. An ECO on the
-  routed database did not route (r13).
-- Clock slew at TT is 81.3 ps against 60 at 22 register pins, on four leaf
-  nets that span up to 75 um (`acq:clocks:slew/*`). The tree stage is to cap
-  a leaf net's span.
+- Clock slew at TT is 67.7 ps against 60 at 3 register pins of the self-test
+  block (`acq:clocks:slew/*`), after the leaf clusters were capped at 30 um
+  (r16; r14 had 81.3 ps at 22 pins).
 - Static drop on VSS is 2.68% against 2.4% at the workload's power, at the
   top-left macro, about 60 um from the nearest VSS bump (`acq:ir:drop/VSS`).
-  The grid was sized for 20 mW of logic; the logic draws 36.2 mW.
+  The grid was sized for 20 mW of logic; the logic draws 36.3 mW (r16).
+- The ECO stage's own timing reads -1.6 ps of hold at FF on one scan input
+  where sign-off reads +1.9 ps (r16); the margin is thin.
 - The hand-off views (Liberty at SS, TT and FF, LEF abstract, SPEF, SDC) are
   written by `make views` but were not checked against the routed design.
 - The design has 1.9 times the planned 50,000 cells (runs, r01, r14). No
