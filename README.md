@@ -70,6 +70,9 @@ finding or a failing test, and the commit that makes it names that reason.
   The grid was sized for 20 mW of logic; the logic draws 36.3 mW (r16).
 - The ECO stage's own timing reads -1.6 ps of hold at FF on one scan input
   where sign-off reads +1.9 ps (r16); the margin is thin.
+- The clock tree and routing of r16 ran in a scratch folder with the
+  committed stage scripts and were put under the keys that `make` computes;
+  `make` has not yet run those two stages itself for r16 (runs, r16).
 - The hand-off views (Liberty at SS, TT and FF, LEF abstract, SPEF, SDC) are
   written by `make views` but were not checked against the routed design.
 - The design has 1.9 times the planned 50,000 cells (runs, r01, r14). No
