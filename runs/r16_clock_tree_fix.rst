@@ -47,6 +47,16 @@ Clock branches on the extracted routing, late at SS (ECO stage's report)::
   u_traceback/u_trace_gate                     832       254.1 to 269.1
   all branches                                           254.1 to 314.8, 60.7 ps apart
 
+Before and after (r14 on the first tree, r16 on this one)::
+
+                                   r14            r16
+  clock skew at SS (own check)     108.0 ps       60.7 ps
+  insertion at SS (own check)      342.9 ps       314.8 ps
+  clock slew at TT (sign-off)      81.3 ps, 22    67.7 ps, 3 pins
+  setup / hold at SS               +26.8 / +8.4   +29.9 / +5.4 ps
+  hold at FF                       +2.0 ps        +1.9 ps
+  placed cells                     95,172         95,552
+
 Results: see ``runs/excerpts/r16_signoff.txt`` and ``r16_own_checks.txt``.
 
 The ECO stage's own timing (extraction read back from SPEF) reads FF hold
@@ -68,10 +78,13 @@ renewed. Slack, worst, in ns::
   shift  FF      +0.7783    +0.0019
 
 Clock slew 67.7 ps at TT against 60 at 3 pins (``u_mbist/fail[1]`` the
-worst); sign-off's clock latency 254 ps and skew 51 ps at SS, port skew
+worst; its leaf net ``clknet_2_0__leaf_u_mbist/gclk`` still spans 74 x 76 um
+to its 10 registers, which the 30 um cluster cap did not split); sign-off's clock latency 254 ps and skew 51 ps at SS, port skew
 29.8 ps. Power 113.1 mW (76.8 mW macros, 36.3 mW logic, 1.8 mW leakage).
 Static drop VDD 1.96%, VSS 2.68% (18.8 mV) at ``u_corr_bank[2]``. 95,552
 placed cells, 12,552 um2 of cells, 55.4% of the core.
+
+Bench ``interleave``: 1,097 cycles per candidate; ``workload``: 518.
 
 Project checks on the final database and netlist: clock tree SS 314.8 ps and
 60.7 ps, FF 212.7 ps and 41.2 ps, pass; SLVT 21.80% (20,829 cells), pass;

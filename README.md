@@ -32,18 +32,18 @@ the static drop on VSS. The project's own checks all pass.
 | power at the workload | (grid sized for 20 mW of logic) | 113.1 mW: 76.8 mW macros, 36.3 mW logic (5.1 clock, 13.5 sequential, 17.7 combinational), 1.8 mW leakage | r16 | 55f87f6 |
 | static IR at the workload's power | 2.4% per rail | VDD 1.96%; VSS 2.68% (fails, pending) | r16 | 55f87f6 |
 | static IR, grid only, 1.25 x plan power | 3% per rail | VDD 1.09%, VSS 1.92% | r03 | c7edc0c |
-| throughput | at most 520 cycles per candidate | 518 | r14 (bench `workload`) | 7a7f842 |
-| interleaved candidates | about 1,100 cycles per candidate | 1,097 | bench `interleave` | 049c3ce |
+| throughput | at most 520 cycles per candidate | 518 | r16 (bench `workload`) | 55f87f6 |
+| interleaved candidates | about 1,100 cycles per candidate | 1,097 | r16 (bench `interleave`) | 55f87f6 |
 | cells | about 50,000 as placed; ceiling 100,000 synthesized | 93,145 synthesized, 95,552 placed with tree and repair buffers (1.9 times the plan) | r16 | 55f87f6 |
 | area | | 12,552 um2 of cells, 7,584 um2 of macros | r16 | 55f87f6 |
 | starting utilization, outline | 54%, 3:2 | 54.04%; die 239.76 x 159.84 um, core 235.44 x 155.52 um | r12 | 269204b |
 | SLVT share | at most 32% of cells | 21.80% | r16 | 55f87f6 |
 | scan | 16 chains, one on reg_clk, shift through every chain | 16 chains, shift simulation passes on the final netlist | r16 | 55f87f6 |
-| bench on the RTL | every run passes | 16 of 16 items | r14 | 7a7f842 |
-| line and branch coverage | 90% | 99.3%, 98.6% | r14 | 7a7f842 |
-| mutants | 85% and 70% | 93.3% and 95.0% | r14 | 7a7f842 |
+| bench on the RTL | every run passes | 16 of 16 items | r16 | 55f87f6 |
+| line and branch coverage | 90% | 99.3%, 98.6% | r16 | 55f87f6 |
+| mutants | 85% and 70% | 93.3% and 95.0% | r16 | 55f87f6 |
 | gate simulation | every run on both netlists, MBIST included | 24 of 24 | r16 | 55f87f6 |
-| four-state simulation, no unknown control output | RTL and netlists | RTL, synthesized and final netlist pass | r11, r14 | 269204b, 7a7f842 |
+| four-state simulation, no unknown control output | RTL and netlists | RTL and synthesized netlist pass (r11); final netlist passes (r16) | r11, r16 | 269204b, 55f87f6 |
 | continuous integration | about 20 minutes | passes in 25 minutes from a clean clone | r15 | ebfa906 |
 
 The runs are recorded in `runs/runs.rst`. The picture shows the final
@@ -63,8 +63,10 @@ finding or a failing test, and the commit that makes it names that reason.
 ## Open items
 
 - Clock slew at TT is 67.7 ps against 60 at 3 register pins of the self-test
-  block (`acq:clocks:slew/*`), after the leaf clusters were capped at 30 um
-  (r16; r14 had 81.3 ps at 22 pins).
+  block (`acq:clocks:slew/*`; r14 had 81.3 ps at 22 pins). The self-test's
+  leaf net still spans 74 x 76 um to reach its 10 failure-flag registers,
+  which sit beside scattered macros; the 30 um cluster cap did not split it
+  (r16).
 - Static drop on VSS is 2.68% against 2.4% at the workload's power, at the
   top-left macro, about 60 um from the nearest VSS bump (`acq:ir:drop/VSS`).
   The grid was sized for 20 mW of logic; the logic draws 36.3 mW (r16).
