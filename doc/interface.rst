@@ -31,7 +31,7 @@ port           dir  width  clock      edge    function
 ``cfg_rdata``  out  32     reg_clk    north   read data, valid while ``cfg_ack`` is high
 ``sum_valid``  in   1      clk        west    beat valid
 ``sum_ready``  out  1      clk        west    beat accepted when both are high
-``sum_data``   in   64     clk        west    two sums of one trellis step
+``sum_data``   in   64     clk        west    two sums of one beat
 ``sum_tag``    in   16     clk        west    step, candidate, last and page number
 ``res_valid``  out  1      clk        east    beat valid
 ``res_ready``  in   1      clk        east    beat taken when both are high
@@ -58,21 +58,30 @@ A beat is transferred on a rising edge of ``clk`` where ``sum_valid`` and
 =====================  ============================================
 field                  meaning
 =====================  ============================================
-``sum_data[15:0]``     G1 sum, I (signed)
-``sum_data[31:16]``    G1 sum, Q (signed)
-``sum_data[47:32]``    G2 sum, I (signed)
-``sum_data[63:48]``    G2 sum, Q (signed)
-``sum_tag[8:0]``       trellis step, 0 to 511
+``sum_data[15:0]``     first sum (G1 or symbol 2b), I (signed)
+``sum_data[31:16]``    first sum, Q (signed)
+``sum_data[47:32]``    second sum (G2 or symbol 2b+1), I (signed)
+``sum_data[63:48]``    second sum, Q (signed)
+``sum_tag[8:0]``       step (beat of the page), 0 to 511
 ``sum_tag[11:9]``      candidate, 0 to 7
 ``sum_tag[12]``        last step of the page
 ``sum_tag[15:13]``     page number, 0 to 7
 =====================  ============================================
 
-A beat carries one trellis step, its G1 (171 octal) and G2 (133 octal)
-sums. A page of L steps is L beats, steps 0 to L-1 in order, with the last
-bit set on step L-1 only. Pages are 16 to 512 steps long and end with the six
-zero tail bits of a terminated code. Beats of different candidates may
-interleave at any beat.
+A page of L steps is L beats, with the last bit set on beat L-1 only. Pages
+are 16 to 512 steps long and end with the six zero tail bits of a terminated
+code. Beats of different candidates may interleave at any beat.
+
+Beats carry the sums in the order in which the symbols were transmitted. On
+a page without interleaving (GPS L5, or a Galileo page that the host
+de-interleaves itself) transmitted order is trellis order, so beat b carries
+trellis step b, its G1 (171 octal) sum in ``sum_data[31:0]`` and its G2
+(133 octal) sum in ``sum_data[63:32]``. On a block-interleaved Galileo page
+beat b carries transmitted symbols 2b in ``sum_data[31:0]`` and 2b+1 in
+``sum_data[63:32]``, and the tag's step field counts beats. An I/NAV page
+part (30 x 8 interleaver, 240 symbols) is then 120 beats and an F/NAV page
+(61 x 8, 488 symbols) 244 beats. The specification (Galileo block
+interleaving) gives the permutation.
 
 Acceptance rules, applied to each beat in arrival order for its candidate:
 
@@ -87,6 +96,10 @@ Acceptance rules, applied to each beat in arrival order for its candidate:
 * A last beat below step 15 (a page under 16 steps) drops the page.
 * Step 511 without the last bit drops the page (a page can not pass 512
   steps).
+* On a page of an interleaving type, a last beat at any step other than the
+  type's last (119 for 30 x 8, 243 for 61 x 8), or that step without the
+  last bit, drops the page. The beats that follow it find no open page and
+  are discarded.
 
 A dropped page adds one to ``DROP_COUNT`` and frees its buffers at once. It
 yields no record. A step 0 with the last bit set opens a page and drops it at
@@ -100,7 +113,9 @@ cycles or less. When the pages of eight candidates are interleaved beat by
 beat, every symbol region is held from a page's first beat to its wipe, and
 the rate is about one candidate per 1,100 cycles (the bench run
 ``interleave`` measures 1,097 over its first round). One or two candidates in
-rotation are limited the same way.
+rotation are limited the same way. Interleaved Galileo pages in rotation over
+at least three candidates also complete one candidate every 520 cycles or
+less, with pages of any type loading into the same symbol bank.
 
 Result stream
 -------------
@@ -131,11 +146,13 @@ bits        field
 [19:10]     page length L in steps, 16 to 512
 [27:20]     FFT window length in steps, min(L, 128)
 [28]        polarity: 1 when the trace-back started at state 63
-[63:29]     zero
+[30:29]     interleaving type of the page: 0 none, 1 30 x 8, 2 61 x 8
+[63:31]     zero
 ==========  =====================================================
 
 Decode payload: ceil(L/64) beats. Bit i of payload beat j is the decoded bit
-of step 64j + i, the tail steps included. Bits past step L-1 are zero. When
+of trellis step 64j + i, the tail steps included, also on an interleaved
+page. Bits past step L-1 are zero. When
 the polarity is 1, the bits are already complemented.
 
 Doppler payload, two beats:
@@ -184,7 +201,8 @@ addr     name                access  reset         bits
 0x01     ``SOFT_CTRL``       RW      0x00001204    [2:0] averaging shift k, [12:8] soft shift S
 0x02     ``CAND_CLEAR``      WO      0             [7:0] write 1 to clear a candidate's phase
 0x03     ``CAND_MODE``       RW      0             [7:0] invert G2 soft symbols and signs, per
-                                                   candidate (Galileo)
+                                                   candidate (Galileo); [23:8] interleaving
+                                                   type, two bits per candidate
 0x04     ``MBIST_CTRL``      RW      0             [0] write 1 to start; reads 1 while running
 0x05     ``MBIST_STATUS``    RO      0             [0] done, [1] pass, [15:4] fail per macro
 0x06     ``DROP_COUNT``      RW      0             [15:0] pages dropped; a write clears it
@@ -202,8 +220,19 @@ page in flight.
 candidate whose bit is 1. It reads as zero. Against beats of that candidate
 in flight the order is free.
 
-``CAND_MODE`` is sampled for a candidate at the first beat of each page and
-holds for that page.
+``CAND_MODE`` bits [9+2c:8+2c] give the interleaving type of candidate c:
+0 none, 1 the 30 x 8 interleaver of I/NAV (pages of 120 steps), 2 the
+61 x 8 interleaver of F/NAV (pages of 244 steps). Code 3 is unused, reads
+back as written and acts as none. Bit c inverts the G2 symbols of candidate
+c, which Galileo transmits inverted, and is independent of the type.
+
+``CAND_MODE`` is sampled for a candidate in the cycle in which the step 0
+beat of a page is accepted, and both fields hold for that page. A write in
+mid-page therefore applies from the candidate's next page. A write whose
+value appears in the same cycle as a step 0 beat is accepted is taken from
+the next page, because the beat samples the value held in that cycle. A
+page that was dropped for its length under one type does not change the
+type of the next page.
 
 ``MBIST_STATUS`` fail bits, from bit 4 upward: ``u_corr_bank[0..3]``,
 ``u_sym_bank[0..1]``, ``u_surv_bank[0..3]``, ``u_fft_bank[0..1]``. Pass is
@@ -288,5 +317,11 @@ interleaved candidates                 each candidate has its own context; pages
                                        in the order of their last beats
 step 0 on an open page                 the open page is dropped and counted, and the
                                        new page opens
+``CAND_MODE`` write against a page     the page keeps the type and Galileo bit sampled
+of that candidate                      at its step 0; the write applies from the next
+                                       page
+symbol bank reads of an interleaved    row refills and input writes share the port; the
+decode                                 write goes first and a late refill holds the
+                                       decode one cycle
 two drops in one cycle                 both are counted
 =====================================  ================================================

@@ -28,10 +28,10 @@ stage       units                                  work per page                
 ==========  =====================================  ============================================  ============
 input       ``acq_sum_in``, ``acq_soft_symbol``    one beat a cycle, phase average, rotation,    L
                                                    quantizing, 16 soft symbols a word, ring
-decode      ``acq_bmu``, ``acq_acs_array``,        one step a cycle, one decision word a step    L + 8
+decode      ``acq_bmu``, ``acq_acs_array``,        one step a cycle, one decision word a step    L + 8, interleaved L + 16
             ``acq_acs_butterfly``,
             ``acq_survivor``
-trace-back  ``acq_traceback``, ``acq_reencoder``,  one step a cycle from L-1 to 0, signs of the  L + 8
+trace-back  ``acq_traceback``, ``acq_reencoder``,  one step a cycle from L-1 to 0, signs of the  L + 8, interleaved L + W + 16
             ``acq_wipe``                           last 128 steps, wipe into an FFT bank
 FFT         ``acq_fft``, ``acq_fft_butterfly``,    radix-4 DIF in place over 4 passes, power     520
             ``acq_twiddle_rom``, ``acq_peak``      and peak on the last pass
@@ -51,6 +51,13 @@ Measured in the bench and the unit benches, a 512-step page takes 512 cycles
 at the input (a symbol word is written 26 cycles after its beat), L + 6 in the
 decode, L + 4 in the trace-back, W + 5 in the wipe and 516 in the FFT, and
 the workload completes a candidate every 518 cycles.
+
+An interleaved page (Galileo block interleaving) takes L + 16 cycles at most
+in the decode, since the eight row registers are loaded before its first
+step, and L + W + 16 at most in the trace-back stage, since its wipe starts
+when the trace-back ends: 390 cycles for an F/NAV page. The FFT still sets
+the rate, so interleaved pages in rotation complete a candidate every 520
+cycles or less.
 
 Sizing parameter. ``ACS_BUTTERFLIES`` is 32, one trellis step a cycle. At 16
 a step takes two cycles, the metrics of the first half-step are held in a
@@ -98,15 +105,22 @@ For each beat of candidate c, with the G1 sum (I1, Q1) and the G2 sum
 6. Quantizing: q = v >>> S_shift, where S_shift is ``SOFT_CTRL[12:8]``, and
    r = min(15, max(0, 7 - q)). A large positive v (code bit 0) gives 0, a
    large negative one (code bit 1) gives 15.
-7. Galileo: if ``CAND_MODE`` bit c is set for the page, the G2 symbol is
-   r2 = 15 - r2.
 
-Steps 8w to 8w+7 of a page are packed into symbol word w: byte j holds
-r1 in [3:0] and r2 in [7:4] of step 8w+j. The lanes past the last step of a
-page are zero.
+Beats 8w to 8w+7 of a page are packed into symbol word w: byte j holds
+r1 in [3:0] and r2 in [7:4] of beat 8w+j. Nibble n of word w is therefore
+transmitted symbol 16w + n. The lanes past the last beat of a page are zero.
+The symbols are stored as received. The Galileo inversion of G2 is made by
+the decoder (Decoder, symbol select).
 
 Decoder
 ^^^^^^^
+
+Symbol select. Step s of a page takes its soft symbols (r1, r2) from
+trellis symbols 2s and 2s+1. Without interleaving these are transmitted
+symbols 2s and 2s+1, nibbles 2s mod 16 and 2s mod 16 + 1 of word floor(s/8).
+On an interleaved page they are transmitted symbols
+t1 = N(2s mod 8) + floor(s/4) and t2 = t1 + N (Galileo block interleaving).
+When the page's Galileo bit is set, r2 = 15 - r2.
 
 The state after step t is s = (u_t, u_t-1, ..., u_t-5), u_t in bit 5. From
 state s, input bit u leads to state (u << 5) | (s >> 1), with code bits
@@ -137,12 +151,53 @@ At step t of the trace-back, with state s and decision d, the code bits of
 the decoded path are c1 = s[5] ^ s[4] ^ s[3] ^ s[2] ^ d and
 c2 = s[5] ^ s[3] ^ s[2] ^ s[0] ^ d. The transmitted bits are
 e1 = c1 ^ polarity and e2 = c2 ^ polarity ^ g, where g is the page's Galileo
-bit.
+bit. They are the signs of trellis symbols 2t and 2t+1.
 
-The FFT window holds the last W = min(L, 128) steps. With t0 = L - W, point
-n = 2(t - t0) holds the G1 sum of step t and point n + 1 its G2 sum, each
-negated when its transmitted bit is 1 (a negated -32768 saturates to 32767).
+The FFT window holds the sums of the last W = min(L, 128) beats, in the
+order in which they were transmitted. With b0 = L - W, point n (0 to 2W-1)
+holds transmitted sum 2 b0 + n: the first sum of beat b0 + floor(n/2) for
+even n and its second sum for odd n. Point n is negated when the sign of the
+trellis symbol carried by transmitted symbol 2 b0 + n is 1 (a negated -32768
+saturates to 32767). Without interleaving that is trellis symbol 2 b0 + n.
 Points 2W to 255 are zero.
+
+Galileo block interleaving
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Galileo I/NAV and F/NAV symbols are block-interleaved after encoding and
+the G2 inversion (Galileo OS SIS ICD, section on interleaving), in a block
+of 8 rows and N columns: N = 30 for I/NAV (240 symbols, pages of 120 steps)
+and N = 61 for F/NAV (488 symbols, 244 steps). Trellis symbol k is written
+row by row and read column by column, so transmitted symbol t
+(0 to 8N - 1) carries trellis symbol k = 8(t mod N) + floor(t/N), and trellis
+symbol k is sent as t = N(k mod 8) + floor(k/8). The two symbols of one
+step are sent N apart.
+
+The interleaving type of a page (``CAND_MODE``) gives N. The input stage is
+the same for every type. The decode of an interleaved page keeps one symbol
+word for each interleaver row in eight 64-bit row registers. Row r holds
+transmitted symbols Nr to Nr + N - 1, and step s reads rows 2s mod 8 and
+2s mod 8 + 1 at column floor(s/4), one symbol from each. Before the first
+step the decode loads each row register with word floor(Nr/16). After step
+s has used the last symbol of a word in row r (transmitted symbol
+Nr + floor(s/4) at nibble 15), the row is refilled with the next word before
+its next use, four steps later. The starts Nr mod 16 differ for every row at
+N = 30 and at N = 61, so at most one row crosses a word boundary in each
+column and the refills fall apart from each other. A page then takes 22
+reads at N = 30 and 38 at N = 61, against 488 if each step read its two
+words, and leaves the bank's port free for the input's writes, which go
+first. A refill that is late holds the decode for a cycle and changes no
+result.
+
+The trace-back of an interleaved page writes e1 and e2 of every step into a
+page sign buffer of 2L bits (488 at most) in trellis order, bit 2t + j for
+step t. The wipe starts once the trace-back has ended and reads the signs of
+the last 256 transmitted sums in transmitted order through the permutation
+above, so the FFT window is in time order. An I/NAV window holds all 240
+sums and 16 zeros, and an F/NAV window the last 256 of 488 sums
+(b0 = 116). On a page without interleaving the trace-back keeps only the
+signs of the last 128 steps, and the wipe starts 128 steps into the
+trace-back, as before.
 
 FFT
 ^^^
