@@ -5,11 +5,13 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
 # LOAD
-# 1.25 times the expected peak: 20 mW of logic spread evenly over the rows, and each macro's own figure drawn
-# over its outline through its supply stripes. The supply is the typical corner's.
+# 1.25 times the power that sign-off judges the drop at (r16's workload at the typical corner, 113 mW): 36.3 mW
+# of logic spread evenly over the rows, and each macro's figure drawn over its outline through its supply
+# stripes: Liberty's power at the workload plus the 3.5 mW (256x64) or 3 mW (128x64) that sign-off adds to each,
+# 6.1 and 8.0 mW. The supply is the typical corner's. The limit is sign-off's bar, 2.4%, times 1.25.
 set scale 1.25
-set logic_mw 20.0
-set macro_mw {fakeram_256x64 3.5 fakeregfile_128x64 3.0}
+set logic_mw 36.3
+set macro_mw {fakeram_256x64 6.1 fakeregfile_128x64 8.0}
 set supply 0.7
 set limit_pct 3.0
 

@@ -24,10 +24,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, then M5, M6 and M7 straps at the stock pitch down to them. M8 and M9 carry only power:
-# under every row and column of pads the straps of both nets are at their widest and alternate, so each pad
-# covers straps of its own net, and narrower straps run between. The pattern repeats with the bumps, so the
-# ACS region in the middle gets the same pitch as the rest.
+# Rails on M1 and M2, then M5, M6 and M7 straps at the stock pitch down to them; signals share M5 to M7, so
+# these stay as they were. M8 and M9 carry only power and are filled as densely as the rules allow, each as one
+# add_pdn_stripe: pdngen drops a strap that comes closer than about 2.2 um to one of another add_pdn_stripe,
+# so two sets cannot interleave at the 1 um spacing that the straps keep within a set.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -35,23 +35,28 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
 
-# pdngen drops a strap that comes closer than about 2.2 um to one of another add_pdn_stripe, so the sets
-# below keep 2.4 um between them.
-set strap_sets {
-  M9 core_x1 3.6 1.0 {-9.8 0.8}
-  M9 core_x1 1.6 1.0 {11.4 18.6 25.8 33.0}
-  M8 core_y1 2.0 1.0 {-9.9 -2.5 4.9}
-  M8 core_y1 1.2 1.0 {12.3 19.6 27.0 34.3}
-}
-foreach {layer origin strap_width spacing edges} $strap_sets {
-  # Each pair of straps starts at its edge from the pad centre line, every 50 um; pdngen takes the
-  # offset of the first strap's centre from the core edge.
-  foreach edge $edges {
-    set offset [expr {fmod($bump_offset + $edge + $strap_width / 2.0 - [set $origin] + $bump_pitch, $bump_pitch)}]
-    add_pdn_stripe -grid core -layer $layer -width $strap_width -spacing $spacing -pitch $bump_pitch \
-      -offset $offset -nets {VDD VSS}
-  }
-}
+# M9: 3.6 um straps every 5 um, VDD and VSS alternating (1.4 um apart, 72% of the layer). The pattern repeats
+# every 10 um, five times between pad centres, with the VDD straps' centres 7.5 um left and 2.5 um right of each
+# pad centre line and the VSS straps' 2.5 um left and 7.5 um right, so every 20 um pad covers two whole straps
+# of each net. No strap crosses the core edge.
+set m9_width 3.6
+set m9_pitch 10.0
+set m9_offset [expr {fmod($bump_offset - 7.5 - $core_x1 + $bump_pitch, $m9_pitch)}]
+set m9_pairs [expr {int(([$core xMax] / double($dbu) - $core_x1 - $m9_offset - $m9_pitch / 2 - $m9_width / 2) / $m9_pitch) + 1}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch \
+  -offset $m9_offset -number_of_straps $m9_pairs -nets {VDD VSS}
+
+# M8: 2 um straps (the layer's widest) 1 um apart, three of VSS for one of VDD (VSS, VDD, VSS, VSS every 12 um),
+# centred in the core. The VSS bumps are one fewer and none is at a corner, so the corner macros draw their
+# ground current from bumps 60 um away; VDD has a bump at every corner and needs only a sixth of the layer.
+set m8_width 2.0
+set m8_pitch 12.0
+set m8_span [expr {4 * $m8_width + 3 * 1.0}]
+set core_height [expr {[$core yMax] / double($dbu) - $core_y1}]
+set m8_groups [expr {int(($core_height - $m8_span) / $m8_pitch) + 1}]
+set m8_offset [expr {($core_height - ($m8_groups - 1) * $m8_pitch - $m8_span) / 2 + $m8_width / 2}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing 1.0 -pitch $m8_pitch \
+  -offset $m8_offset -number_of_straps $m8_groups -nets {VSS VDD VSS VSS}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -62,10 +67,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
-# The M5 straps cross the macros' M4 supply stripes and join them.
+# The M5 straps cross the macros' M4 supply stripes and join them, a pair every 2.7 um (twice the core's
+# density, over the macros only): the macro current rises through these straps and their vias to M6.
 define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeregfile_128x64} -voltage_domains CORE \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

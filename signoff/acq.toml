@@ -16,38 +16,38 @@ gds = "$build/6_final.gds"
 # points along each strap.
 [power]
 sources.VDD = [
-  ["M9", 217.000, 116.000], ["M9", 217.000, 125.000], ["M9", 217.000, 134.000],
-  ["M9", 227.600, 116.000], ["M9", 227.600, 125.000], ["M9", 227.600, 134.000],
-  ["M9", 217.000, 16.000], ["M9", 217.000, 25.000], ["M9", 217.000, 34.000],
-  ["M9", 227.600, 16.000], ["M9", 227.600, 25.000], ["M9", 227.600, 34.000],
-  ["M9", 167.000, 66.000], ["M9", 167.000, 75.000], ["M9", 167.000, 84.000],
-  ["M9", 177.600, 66.000], ["M9", 177.600, 75.000], ["M9", 177.600, 84.000],
-  ["M9", 117.000, 116.000], ["M9", 117.000, 125.000], ["M9", 117.000, 134.000],
-  ["M9", 127.600, 116.000], ["M9", 127.600, 125.000], ["M9", 127.600, 134.000],
-  ["M9", 117.000, 16.000], ["M9", 117.000, 25.000], ["M9", 117.000, 34.000],
-  ["M9", 127.600, 16.000], ["M9", 127.600, 25.000], ["M9", 127.600, 34.000],
-  ["M9", 67.000, 66.000], ["M9", 67.000, 75.000], ["M9", 67.000, 84.000],
-  ["M9", 77.600, 66.000], ["M9", 77.600, 75.000], ["M9", 77.600, 84.000],
-  ["M9", 17.000, 116.000], ["M9", 17.000, 125.000], ["M9", 17.000, 134.000],
-  ["M9", 27.600, 116.000], ["M9", 27.600, 125.000], ["M9", 27.600, 134.000],
-  ["M9", 17.000, 16.000], ["M9", 17.000, 25.000], ["M9", 17.000, 34.000],
-  ["M9", 27.600, 16.000], ["M9", 27.600, 25.000], ["M9", 27.600, 34.000],
+  ["M9", 217.500, 116.000], ["M9", 217.500, 125.000], ["M9", 217.500, 134.000],
+  ["M9", 227.500, 116.000], ["M9", 227.500, 125.000], ["M9", 227.500, 134.000],
+  ["M9", 217.500, 16.000], ["M9", 217.500, 25.000], ["M9", 217.500, 34.000],
+  ["M9", 227.500, 16.000], ["M9", 227.500, 25.000], ["M9", 227.500, 34.000],
+  ["M9", 167.500, 66.000], ["M9", 167.500, 75.000], ["M9", 167.500, 84.000],
+  ["M9", 177.500, 66.000], ["M9", 177.500, 75.000], ["M9", 177.500, 84.000],
+  ["M9", 117.500, 116.000], ["M9", 117.500, 125.000], ["M9", 117.500, 134.000],
+  ["M9", 127.500, 116.000], ["M9", 127.500, 125.000], ["M9", 127.500, 134.000],
+  ["M9", 117.500, 16.000], ["M9", 117.500, 25.000], ["M9", 117.500, 34.000],
+  ["M9", 127.500, 16.000], ["M9", 127.500, 25.000], ["M9", 127.500, 34.000],
+  ["M9", 67.500, 66.000], ["M9", 67.500, 75.000], ["M9", 67.500, 84.000],
+  ["M9", 77.500, 66.000], ["M9", 77.500, 75.000], ["M9", 77.500, 84.000],
+  ["M9", 17.500, 116.000], ["M9", 17.500, 125.000], ["M9", 17.500, 134.000],
+  ["M9", 27.500, 116.000], ["M9", 27.500, 125.000], ["M9", 27.500, 134.000],
+  ["M9", 17.500, 16.000], ["M9", 17.500, 25.000], ["M9", 17.500, 34.000],
+  ["M9", 27.500, 16.000], ["M9", 27.500, 25.000], ["M9", 27.500, 34.000],
 ]
 sources.VSS = [
-  ["M9", 221.600, 66.000], ["M9", 221.600, 75.000], ["M9", 221.600, 84.000],
-  ["M9", 232.200, 66.000], ["M9", 232.200, 75.000], ["M9", 232.200, 84.000],
-  ["M9", 171.600, 116.000], ["M9", 171.600, 125.000], ["M9", 171.600, 134.000],
-  ["M9", 182.200, 116.000], ["M9", 182.200, 125.000], ["M9", 182.200, 134.000],
-  ["M9", 171.600, 16.000], ["M9", 171.600, 25.000], ["M9", 171.600, 34.000],
-  ["M9", 182.200, 16.000], ["M9", 182.200, 25.000], ["M9", 182.200, 34.000],
-  ["M9", 121.600, 66.000], ["M9", 121.600, 75.000], ["M9", 121.600, 84.000],
-  ["M9", 132.200, 66.000], ["M9", 132.200, 75.000], ["M9", 132.200, 84.000],
-  ["M9", 71.600, 116.000], ["M9", 71.600, 125.000], ["M9", 71.600, 134.000],
-  ["M9", 82.200, 116.000], ["M9", 82.200, 125.000], ["M9", 82.200, 134.000],
-  ["M9", 71.600, 16.000], ["M9", 71.600, 25.000], ["M9", 71.600, 34.000],
-  ["M9", 82.200, 16.000], ["M9", 82.200, 25.000], ["M9", 82.200, 34.000],
-  ["M9", 21.600, 66.000], ["M9", 21.600, 75.000], ["M9", 21.600, 84.000],
-  ["M9", 32.200, 66.000], ["M9", 32.200, 75.000], ["M9", 32.200, 84.000],
+  ["M9", 222.500, 66.000], ["M9", 222.500, 75.000], ["M9", 222.500, 84.000],
+  ["M9", 232.500, 66.000], ["M9", 232.500, 75.000], ["M9", 232.500, 84.000],
+  ["M9", 172.500, 116.000], ["M9", 172.500, 125.000], ["M9", 172.500, 134.000],
+  ["M9", 182.500, 116.000], ["M9", 182.500, 125.000], ["M9", 182.500, 134.000],
+  ["M9", 172.500, 16.000], ["M9", 172.500, 25.000], ["M9", 172.500, 34.000],
+  ["M9", 182.500, 16.000], ["M9", 182.500, 25.000], ["M9", 182.500, 34.000],
+  ["M9", 122.500, 66.000], ["M9", 122.500, 75.000], ["M9", 122.500, 84.000],
+  ["M9", 132.500, 66.000], ["M9", 132.500, 75.000], ["M9", 132.500, 84.000],
+  ["M9", 72.500, 116.000], ["M9", 72.500, 125.000], ["M9", 72.500, 134.000],
+  ["M9", 82.500, 116.000], ["M9", 82.500, 125.000], ["M9", 82.500, 134.000],
+  ["M9", 72.500, 16.000], ["M9", 72.500, 25.000], ["M9", 72.500, 34.000],
+  ["M9", 82.500, 16.000], ["M9", 82.500, 25.000], ["M9", 82.500, 34.000],
+  ["M9", 22.500, 66.000], ["M9", 22.500, 75.000], ["M9", 22.500, 84.000],
+  ["M9", 32.500, 66.000], ["M9", 32.500, 75.000], ["M9", 32.500, 84.000],
 ]
 
 # MODES
