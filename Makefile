@@ -172,7 +172,7 @@ CHECKS_DIR := build/checks
 FOUR_STATE_NETLIST ?= $(BUILD_DIR)/1_synth.v
 SLVT_DB ?= $(BUILD_DIR)/3_place.odb
 CLOCK_DB ?= $(BUILD_DIR)/4_cts.odb
-.PHONY: four_state four_state_rtl four_state_bad slvt_share slvt_share_bad clock_tree clock_tree_SS clock_tree_FF \
+.PHONY: four_state four_state_rtl four_state_bad slvt_share slvt_share_bad clock_tree clock_tree_SS clock_tree_TT clock_tree_FF \
         clock_tree_bad
 
 $(CHECKS_DIR):
@@ -187,8 +187,8 @@ four_state: $(FOUR_STATE_NETLIST)
 slvt_share: $(SLVT_DB) | $(CHECKS_DIR)
 	ACQ_DB=$(SLVT_DB) $(OPENROAD) -log $(CHECKS_DIR)/slvt_share.log scripts/slvt_share.tcl
 
-clock_tree: clock_tree_SS clock_tree_FF
-clock_tree_SS clock_tree_FF: clock_tree_%: $(CLOCK_DB) | $(CHECKS_DIR)
+clock_tree: clock_tree_SS clock_tree_TT clock_tree_FF
+clock_tree_SS clock_tree_TT clock_tree_FF: clock_tree_%: $(CLOCK_DB) | $(CHECKS_DIR)
 	@status=0; ACQ_DB=$(CLOCK_DB) ACQ_CORNER=$* CLOCK_REPORT=$(CHECKS_DIR)/clock_tree_$*.txt \
 	$(OPENROAD) -log $(CHECKS_DIR)/clock_tree_$*.log scripts/clock_tree.tcl > /dev/null || status=$$?; \
 	sed -n '/^clock tree of clk\|^CLOCK TREE/,$$p' $(CHECKS_DIR)/clock_tree_$*.log; exit $$status
@@ -234,6 +234,7 @@ clock_tree_bad: $(BUILD_DIR)/3_place.odb $(CLOCK_DB) | $(CHECKS_DIR)
 # LATER STAGES
 include flow/scan.mk
 include flow/backend.mk
+include flow/views.mk
 
 # UNIT BENCHES
 # Each unit bench runs on its unit's RTL with the clock gate's kit cell, whose model is read in place.

@@ -53,15 +53,18 @@ $(BUILD_DIR)/acq.lef $(BUILD_DIR)/acq.sdc: $(BUILD_DIR)/acq_SS.lib
 $(BUILD_DIR)/6_final_%.spef: $(BUILD_DIR)/acq_%.lib
 
 # SIGN-OFF
-# The command judges the final database and GDS. The project's own checks cover the clock tree, on the
-# parasitics extracted for the views, and the SLVT share of the routed design.
+# The command judges the final database and GDS. The project's own checks cover the clock tree at each corner,
+# on the parasitics extracted for the views, the views themselves, the SLVT share of the routed design, the scan
+# shift and the four-state simulation of the final netlist.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, the figures that later runs are held to.
 SIGNOFF_FLAGS ?=
 signoff: final views
 	@status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	ACQ_SPEF=$(BUILD_DIR)/6_final_SS.spef $(MAKE) clock_tree_SS CLOCK_DB=$(BUILD_DIR)/6_final.odb || status=1; \
+	ACQ_SPEF=$(BUILD_DIR)/6_final_TT.spef $(MAKE) clock_tree_TT CLOCK_DB=$(BUILD_DIR)/6_final.odb || status=1; \
 	ACQ_SPEF=$(BUILD_DIR)/6_final_FF.spef $(MAKE) clock_tree_FF CLOCK_DB=$(BUILD_DIR)/6_final.odb || status=1; \
+	$(MAKE) check_views || status=1; \
 	$(MAKE) slvt_share SLVT_DB=$(BUILD_DIR)/6_final.odb || status=1; \
 	$(MAKE) scan_shift SCAN_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
 	$(MAKE) four_state FOUR_STATE_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \

@@ -1,6 +1,5 @@
 source $::env(FLOW_DIR)/platform.tcl
 set build $::env(BUILD_DIR)
-set utilization 0.54
 set margin 2.16                        ;# eight rows between die and core edge
 set halo 2.0
 set pin_channel 12.0                   ;# between the pin edges of a macro pair
@@ -57,12 +56,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-# A 3:2 die whose core, inset by the margin, holds the cells and macros at the starting utilization.
-# Its height is a whole number of row pairs, so that the width stays on the site grid.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {(5.0 * $margin + sqrt(25.0 * $margin ** 2 - 6.0 * (4.0 * $margin ** 2 - $core_target))) / 3.0}]
-set height [expr {round($height / 0.54) * 0.54}]
-set width [expr {1.5 * $height}]
+# The outline was fixed at RTL freeze (runs, r12): a 3:2 die whose core held the cells and macros of that
+# netlist at 54% starting utilization. Later changes must fit inside it, so the die no longer follows the area.
+set width 239.76
+set height 159.84
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]

@@ -1,8 +1,8 @@
 set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "build/acq/2_floorplan.odb"}]
 set placed_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "build/acq/3_place.odb"}]
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow"}]
-set utilization_target 54.0
-set utilization_tolerance 1.0
+set outline {239.76 159.84}
+set utilization_ceiling 60.0
 set halo 2.0
 set signal_top M7
 set supply_top_layers {M8 M9}
@@ -48,8 +48,10 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / $core_area}]
 puts [format "utilization at the floorplan %.2f%%" $utilization]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-  fail [format "utilization %.2f%% is not %.0f%% +- %.0f" $utilization $utilization_target $utilization_tolerance]
+# The outline is fixed at RTL freeze, at 54% for the netlist of that time, so later changes raise the
+# utilization. Above 60% the global placement density of 0.6 can no longer be met.
+if {$utilization > $utilization_ceiling} {
+  fail [format "utilization %.2f%% is above %.0f%%" $utilization $utilization_ceiling]
 }
 set plain_flops 0
 foreach inst [$block getInsts] {
@@ -69,6 +71,9 @@ set height [um [$die dy]]
 puts [format "outline %.3f x %.3f um" $width $height]
 if {abs($width / $height - 1.5) > 0.001} {
   fail [format "outline %.3f x %.3f um is not 3:2" $width $height]
+}
+if {abs($width - [lindex $outline 0]) > 0.001 || abs($height - [lindex $outline 1]) > 0.001} {
+  fail [format "outline %.3f x %.3f um is not the one fixed at RTL freeze, %.2f x %.2f um" $width $height {*}$outline]
 }
 
 # MACROS

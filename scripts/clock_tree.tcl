@@ -4,7 +4,7 @@ proc fail {message} {
 }
 
 # INPUTS
-# ACQ_DB names a database with a built tree and ACQ_CORNER the corner (SS or FF), one per session.
+# ACQ_DB names a database with a built tree and ACQ_CORNER the corner (SS, TT or FF), one per session.
 # ACQ_SPEF, if set, gives extracted parasitics.
 foreach name {ACQ_DB ACQ_CORNER FLOW_HOME} {
   if {![info exists ::env($name)]} {
@@ -12,8 +12,8 @@ foreach name {ACQ_DB ACQ_CORNER FLOW_HOME} {
   }
 }
 set corner $::env(ACQ_CORNER)
-if {$corner ni {SS FF}} {
-  fail "ACQ_CORNER is $corner, not SS or FF"
+if {$corner ni {SS TT FF}} {
+  fail "ACQ_CORNER is $corner, not SS, TT or FF"
 }
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set sdc_file [file join [file dirname [info script]] .. flow acq.sdc]
