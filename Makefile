@@ -241,8 +241,8 @@ include flow/views.mk
 UNIT_DIR := build/unit
 VERILATOR_UNIT := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	-v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-.PHONY: unit unit_acs unit_fft unit_sum_in
-unit: unit_acs unit_fft unit_sum_in
+.PHONY: unit unit_acs unit_fft unit_sum_in unit_fetch
+unit: unit_acs unit_fft unit_sum_in unit_fetch
 
 unit_acs:
 	mkdir -p $(UNIT_DIR)
@@ -268,3 +268,10 @@ unit_sum_in:
 	  grep -q "^BENCH PASS" $(UNIT_DIR)/sum_in_$$name.out || { tail -5 $(UNIT_DIR)/sum_in_$$name.out; exit 1; }; \
 	  echo "sum_in $$name: $$(grep '^BENCH' $(UNIT_DIR)/sum_in_$$name.out)"; \
 	done
+
+unit_fetch:
+	mkdir -p $(UNIT_DIR)
+	$(VERILATOR_UNIT) --top-module fetch_unit_tb -Mdir $(UNIT_DIR)/fetch rtl/acq_symbol_fetch.sv tb/fetch_unit_tb.sv \
+	  > $(UNIT_DIR).fetch.log 2>&1 || { tail $(UNIT_DIR).fetch.log; exit 1; }
+	$(UNIT_DIR)/fetch/Vfetch_unit_tb | tee $(UNIT_DIR)/fetch.out | grep -q "^BENCH PASS"
+	@grep "^page\|^BENCH" $(UNIT_DIR)/fetch.out

@@ -11,6 +11,7 @@
   "rtl/acq_bmu.sv",
   "rtl/acq_acs_butterfly.sv",
   "rtl/acq_acs_array.sv",
+  "rtl/acq_symbol_fetch.sv",
   "rtl/acq_survivor.sv",
   "rtl/acq_reencoder.sv",
   "rtl/acq_traceback.sv",
@@ -68,10 +69,10 @@
    "+test=drift",
    "+test=interleave",
    "+test=drops",
-   "+test=reset_core",
-   "+test=reset_reg",
-   "+test=regs",
-   "+test=mbist",
+   "+test=resets",
+   "+test=regs_mbist",
+   "+test=galileo",
+   "+test=galileo_rate",
    "+test=mbist_fault +fft_bank_fault=1",
    "+test=mbist_fault +fft_bank_fault_zero=0"
   ]

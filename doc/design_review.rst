@@ -3,7 +3,9 @@ Design review
 
 Before design work the plan was checked against the requirements alone, and
 each fault found was shown with a failing case (R1 to R13). A second check
-of the plan gave the cases C1 to C4. The table keeps each finding, the fix
+of the plan gave the cases C1 to C4. The Galileo block interleaving that
+answers C3 changed the architecture after RTL freeze, and its own check gave
+G1. The table keeps each finding, the fix
 taken into the specification, and the test or run that covers it. A row
 marked open has no covering test or run yet.
 
@@ -59,18 +61,23 @@ C1        The halved phase estimate jumps by 180          high      Each candida
 C2        The decoder's start metrics were not given; a   high      States 0 and 63 start at 0, all others at 192,   bench run ``drift`` (inverted noisy page);
           start in state 0 alone ties the right and a               which the 10-bit modulo range holds.             the case generator checks the third bit
           wrong third bit on inverted pages.
-C3        Galileo pages are block-interleaved (30 x 8     high      Not built. The block takes sums in trellis       open
-          for I/NAV, 61 x 8 for F/NAV), so trellis order            order. Proposed: sums in transmission order, a
-          and time order differ, and either the decoder             message type per candidate, the decoder reading
-          or the FFT gets the wrong order.                          two symbols a step at their transmitted places
-                                                                    (two cycles a step, within 520 for 244 steps),
-                                                                    the G2 inversion moved to the decoder by code
-                                                                    index, and a sign buffer of the whole page read
-                                                                    by the wipe in transmission order. This changes
-                                                                    the architecture and needs its own review.
-C4        Galileo inverts the G2 symbol and GPS L5 does   high      ``CAND_MODE`` bit per candidate inverts the G2   bench run ``drift`` (Galileo pages with the
-          not, so one fixed code loses every second                 soft symbol ahead of the decoder and the G2      inverter in the transmitter)
-          symbol on Galileo pages.                                  sign from the re-encoder.
+C3        Galileo pages are block-interleaved (30 x 8     high      Sums in transmitted order, an interleaving type  bench run ``galileo`` (I/NAV and F/NAV
+          for I/NAV, 61 x 8 for F/NAV), so trellis order            per candidate in ``CAND_MODE`` sampled at step   pages over carrier phases with drift,
+          and time order differ, and either the decoder             0, length drops by type, the decoder reading     Doppler and an inverted page, checked
+          or the FFT gets the wrong order.                          each step's symbols through the permutation,     against the transmitted bits and the
+                                                                    the G2 inversion by trellis index in the         true Doppler bin; a type written in
+                                                                    decoder, and a page sign buffer read by the      mid-page; a wrong length; all three
+                                                                    wipe in transmitted order.                       types with backpressure); unit bench
+                                                                                                                     ``fetch_unit_tb`` at N = 30 and 61
+C4        Galileo inverts the G2 symbol and GPS L5 does   high      ``CAND_MODE`` bit per candidate inverts the G2   bench runs ``drift`` and ``galileo``
+          not, so one fixed code loses every second                 soft symbol in the decoder's symbol select and   (Galileo pages with the inverter in the
+          symbol on Galileo pages.                                  the G2 sign from the re-encoder.                 transmitter)
+G1        Reading two symbol words a step takes every     high      Eight 64-bit row registers, one for each         bench run ``galileo_rate`` (F/NAV pages in
+          cycle of the symbol bank's one port on an                 interleaver row, each refilled before the        rotation over candidates that share a
+          F/NAV page (488 reads in 488 cycles), and the             column index crosses into its next word: 38      symbol bank, and 512-step L5 pages loading
+          input's writes win the port, so F/NAV pages in            reads an F/NAV page, one step a cycle, with      during F/NAV decodes, each at 520 cycles
+          rotation need about 525 to 556 cycles per                 room for the input's writes.                     per candidate or less); unit bench
+          candidate.                                                                                                 ``fetch_unit_tb`` (refused reads)
 ========  ==============================================  ========  ===============================================  ==========================================
 
 Two notes were taken into the plan without a finding: the band between the

@@ -101,6 +101,9 @@ Acceptance rules, applied to each beat in arrival order for its candidate:
   last bit, drops the page. The beats that follow it find no open page and
   are discarded.
 
+A beat that drops its page by length (too short, too long or wrong for the
+type) still updates the candidate's phase average.
+
 A dropped page adds one to ``DROP_COUNT`` and frees its buffers at once. It
 yields no record. A step 0 with the last bit set opens a page and drops it at
 once, so on a candidate with an open page it counts two drops. Every accepted
@@ -146,7 +149,8 @@ bits        field
 [19:10]     page length L in steps, 16 to 512
 [27:20]     FFT window length in steps, min(L, 128)
 [28]        polarity: 1 when the trace-back started at state 63
-[30:29]     interleaving type of the page: 0 none, 1 30 x 8, 2 61 x 8
+[30:29]     interleaving type of the page: 0 none (also for code 3), 1 30 x 8,
+            2 61 x 8
 [63:31]     zero
 ==========  =====================================================
 

@@ -53,8 +53,9 @@ decode, L + 4 in the trace-back, W + 5 in the wipe and 516 in the FFT, and
 the workload completes a candidate every 518 cycles.
 
 An interleaved page (Galileo block interleaving) takes L + 16 cycles at most
-in the decode, since the eight row registers are loaded before its first
-step, and L + W + 16 at most in the trace-back stage, since its wipe starts
+in the decode when the input writes at most one word in 8 cycles to the same
+bank (L + 11 without writes, since rows 0 and 1 are loaded before its first
+step), and L + W + 16 at most in the trace-back stage, since its wipe starts
 when the trace-back ends: 390 cycles for an F/NAV page. The FFT still sets
 the rate, so interleaved pages in rotation complete a candidate every 520
 cycles or less.
@@ -167,8 +168,9 @@ Galileo block interleaving
 Galileo I/NAV and F/NAV symbols are block-interleaved after encoding and
 the G2 inversion (Galileo OS SIS ICD, section on interleaving), in a block
 of 8 rows and N columns: N = 30 for I/NAV (240 symbols, pages of 120 steps)
-and N = 61 for F/NAV (488 symbols, 244 steps). Trellis symbol k is written
-row by row and read column by column, so transmitted symbol t
+and N = 61 for F/NAV (488 symbols, 244 steps). The trellis symbols are
+written into the block column by column, eight to a column, and read out
+row by row, so transmitted symbol t
 (0 to 8N - 1) carries trellis symbol k = 8(t mod N) + floor(t/N), and trellis
 symbol k is sent as t = N(k mod 8) + floor(k/8). The two symbols of one
 step are sent N apart.
@@ -177,8 +179,10 @@ The interleaving type of a page (``CAND_MODE``) gives N. The input stage is
 the same for every type. The decode of an interleaved page keeps one symbol
 word for each interleaver row in eight 64-bit row registers. Row r holds
 transmitted symbols Nr to Nr + N - 1, and step s reads rows 2s mod 8 and
-2s mod 8 + 1 at column floor(s/4), one symbol from each. Before the first
-step the decode loads each row register with word floor(Nr/16). After step
+2s mod 8 + 1 at column floor(s/4), one symbol from each. At the start of
+the page the decode loads row register r with word floor(Nr/16), in row
+order, and the first step waits only for rows 0 and 1, so every row is
+loaded before its first use. After step
 s has used the last symbol of a word in row r (transmitted symbol
 Nr + floor(s/4) at nibble 15), the row is refilled with the next word before
 its next use, four steps later. The starts Nr mod 16 differ for every row at

@@ -29,8 +29,13 @@ BLOCK_ID = 0x41435101
 SOFT_CTRL_RESET = 0x00001204
 SOFT_CTRL_MASK = 0x00001F07
 
+CAND_MODE_MASK = 0x00FFFFFF
+
 KIND_DECODE = 1
 KIND_DOPPLER = 2
+
+# interleaving type code to interleaver columns; code 3 acts as none
+INTERLEAVE_COLUMNS = {1: 30, 2: 61}
 
 
 # FIELD HELPERS
@@ -129,7 +134,7 @@ class CandidatePhase:
         self.angle = 0
 
 
-def soft_symbols(phase, g1, g2, average_shift, soft_shift, galileo):
+def soft_symbols(phase, g1, g2, average_shift, soft_shift):
     x, y = squares(g1, g2)
     phase.average_x += (x - phase.average_x) >> average_shift
     phase.average_y += (y - phase.average_y) >> average_shift
@@ -141,8 +146,6 @@ def soft_symbols(phase, g1, g2, average_shift, soft_shift, galileo):
 
     r1 = quantize(rotate(g1, phase.angle), soft_shift)
     r2 = quantize(rotate(g2, phase.angle), soft_shift)
-    if galileo:
-        r2 = 15 - r2
     return r1, r2
 
 
@@ -154,6 +157,31 @@ def pack_symbols(symbols):
             word |= (r1 | r2 << 4) << (8 * lane)
         words.append(word)
     return words
+
+
+# GALILEO BLOCK INTERLEAVING
+
+def trellis_index(t, columns):
+    return 8 * (t % columns) + t // columns
+
+
+def transmitted_index(k, columns):
+    return columns * (k % 8) + k // 8
+
+
+def deinterleave(symbols, columns):
+    if columns == 0:
+        return list(symbols)
+    assert len(symbols) == 8 * columns, "an interleaved page holds 8 x columns symbols"
+    return [symbols[transmitted_index(k, columns)] for k in range(len(symbols))]
+
+
+# Step s takes trellis symbols 2s and 2s+1, and the Galileo bit inverts the second.
+def select_symbols(stored, columns, galileo):
+    flat = [r for pair in stored for r in pair]
+    trellis = deinterleave(flat, columns)
+    return [(trellis[2 * s], 15 - trellis[2 * s + 1] if galileo else trellis[2 * s + 1])
+            for s in range(len(stored))]
 
 
 # DECODER
@@ -232,15 +260,16 @@ def negate(sum_iq):
     return saturate16(-sum_iq[0]), saturate16(-sum_iq[1])
 
 
-def wipe(sums, signs):
+def wipe(sums, signs, columns=0):
     length = len(sums)
     window = min(length, 128)
     first = length - window
     points = [(0, 0)] * 256
-    for t in range(first, length):
-        n = 2 * (t - first)
-        for g in (0, 1):
-            points[n + g] = negate(sums[t][g]) if signs[t][g] else sums[t][g]
+    for n in range(2 * window):
+        t = 2 * first + n
+        k = trellis_index(t, columns) if columns else t
+        value = sums[t // 2][t % 2]
+        points[n] = negate(value) if signs[k // 2][k % 2] else value
     return points, window
 
 
@@ -328,12 +357,14 @@ class RecordBeat:
     data: int
 
 
-def header(kind, candidate, page, length, window, polarity):
-    return (kind | candidate << 4 | page << 7 | length << 10 | window << 20 | polarity << 28)
+def header(kind, candidate, page, length, window, polarity, interleave=0):
+    return (kind | candidate << 4 | page << 7 | length << 10 | window << 20 | polarity << 28
+            | interleave << 29)
 
 
-def decode_record(candidate, page, length, window, polarity, bits):
-    beats = [RecordBeat(1, 0, header(KIND_DECODE, candidate, page, length, window, polarity))]
+def decode_record(candidate, page, length, window, polarity, bits, interleave=0):
+    beats = [RecordBeat(1, 0, header(KIND_DECODE, candidate, page, length, window, polarity,
+                                     interleave))]
     count = (length + 63) // 64
     for j in range(count):
         word = 0
@@ -343,10 +374,11 @@ def decode_record(candidate, page, length, window, polarity, bits):
     return beats
 
 
-def doppler_record(candidate, page, length, window, polarity, peak):
+def doppler_record(candidate, page, length, window, polarity, peak, interleave=0):
     first = peak.bin | (peak.offset & 0xFF) << 8 | peak.power << 32
     second = peak.total
-    return [RecordBeat(1, 0, header(KIND_DOPPLER, candidate, page, length, window, polarity)),
+    return [RecordBeat(1, 0, header(KIND_DOPPLER, candidate, page, length, window, polarity,
+                                    interleave)),
             RecordBeat(0, 0, first),
             RecordBeat(0, 1, second)]
 
@@ -359,8 +391,13 @@ class OpenPage:
     number: int
     galileo: int
     first_beat: int
+    interleave: int = 0
     symbols: list = field(default_factory=list)
     sums: list = field(default_factory=list)
+
+    @property
+    def columns(self):
+        return INTERLEAVE_COLUMNS.get(self.interleave, 0)
 
 
 @dataclass
@@ -372,7 +409,7 @@ class PageResult:
     last_beat: int
     length: int
     window: int
-    symbols: list
+    symbols: list               # as stored, in transmitted order
     decisions: list
     metrics: list
     polarity: int
@@ -381,21 +418,26 @@ class PageResult:
     bins: list
     peak: Peak
     records: list
+    interleave: int = 0
+    trellis: list = None        # decoder input by step, after symbol select
 
 
 def finish_page(page, last_beat):
     length = len(page.symbols)
-    metrics, decisions = forward(page.symbols)
+    interleave = page.interleave if page.columns else 0
+    trellis = select_symbols(page.symbols, page.columns, page.galileo)
+    metrics, decisions = forward(trellis)
     bits, polarity, path = traceback(metrics, decisions)
     signs = reencode(path, polarity, page.galileo)
-    points, window = wipe(page.sums, signs)
+    points, window = wipe(page.sums, signs, page.columns)
     bins = fft256(points)
     peak = peak_search(bins)
-    records = (decode_record(page.candidate, page.number, length, window, polarity, bits)
-               + doppler_record(page.candidate, page.number, length, window, polarity, peak))
+    fields = (page.candidate, page.number, length, window, polarity)
+    records = (decode_record(*fields, bits, interleave)
+               + doppler_record(*fields, peak, interleave))
     return PageResult(page.candidate, page.number, page.galileo, page.first_beat, last_beat,
                       length, window, page.symbols, decisions, metrics, polarity, bits, signs,
-                      bins, peak, records)
+                      bins, peak, records, interleave, trellis)
 
 
 # BLOCK
@@ -424,7 +466,7 @@ class AcqModel:
                 if (data >> candidate) & 1:
                     self.phases[candidate].clear()
         elif address == REG_CAND_MODE:
-            self.cand_mode = data & 0xFF
+            self.cand_mode = data & CAND_MODE_MASK
         elif address == REG_MBIST_CTRL:
             if data & 1:
                 self.self_test()
@@ -472,7 +514,8 @@ class AcqModel:
         if step == 0:
             if page is not None:
                 self.drop(candidate)
-            page = OpenPage(candidate, number, (self.cand_mode >> candidate) & 1, index)
+            page = OpenPage(candidate, number, (self.cand_mode >> candidate) & 1, index,
+                            (self.cand_mode >> (8 + 2 * candidate)) & 3)
             self.open_pages[candidate] = page
         elif page is None:
             return None
@@ -482,18 +525,19 @@ class AcqModel:
 
         g1, g2 = split_sums(data)
         page.symbols.append(soft_symbols(self.phases[candidate], g1, g2,
-                                         self.soft_ctrl & 7, (self.soft_ctrl >> 8) & 0x1F,
-                                         page.galileo))
+                                         self.soft_ctrl & 7, (self.soft_ctrl >> 8) & 0x1F))
         page.sums.append((g1, g2))
 
+        # length drops, one count however many rules a beat breaks
+        type_last = 4 * page.columns - 1 if page.columns else None
         if last:
-            if step < 15:
+            if step < 15 or (type_last is not None and step != type_last):
                 self.drop(candidate)
                 return None
             self.open_pages[candidate] = None
             self.page_count = min(0xFFFF, self.page_count + 1)
             return finish_page(page, index)
-        if step == 511:
+        if step == 511 or step == type_last:
             self.drop(candidate)
         return None
 

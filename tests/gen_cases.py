@@ -1,5 +1,6 @@
-"""Writes every file in tests/cases/ from the reference model in model/acq_model.py."""
+"""Writes the bench and unit cases in tests/cases/ from the reference model in model/acq_model.py."""
 
+import argparse
 import math
 import random
 import sys
@@ -10,6 +11,7 @@ import numpy
 
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
+GENERATOR = "tests/gen_cases.py"
 sys.path.insert(0, str(ROOT / "model"))
 
 import acq_model as model  # noqa: E402
@@ -27,6 +29,29 @@ def encode(bits, galileo):
     return code
 
 
+# Galileo pages: interleaver columns and data bits ahead of the six tail bits
+GALILEO_PAGES = {"inav": (30, 114), "fnav": (61, 238)}
+
+
+def parity(value):
+    return bin(value).count("1") & 1
+
+
+# The register holds the newest bit in bit 6, so the octal generators are its taps.
+def convolve(bits):
+    register = 0
+    code = []
+    for bit in bits:
+        register = bit << 6 | register >> 1
+        code.append((parity(register & 0o171), parity(register & 0o133)))
+    return code
+
+
+def block_interleave(symbols, columns):
+    matrix = [symbols[8 * column:8 * column + 8] for column in range(columns)]
+    return [matrix[column][row] for row in range(8) for column in range(columns)]
+
+
 def wrap180(angle):
     return (angle + 90.0) % 180.0 - 90.0
 
@@ -37,6 +62,15 @@ class Carrier:
     offset: object = None       # tracked minus true phase, 0 or 180, None when unknown
     seen: float = 0.0           # degrees after the last sum the block accepted
     fresh: bool = True          # the block's phase average is at its reset value
+    lag: float = 0.0            # degrees the block's estimate trails a turning carrier
+
+
+# Steady lag of the phase average (k = 4) behind a carrier that turns by
+# `rate` degrees a sum, so by four times that a beat in the double angle.
+def average_lag(rate):
+    turn = math.radians(4.0 * rate)
+    keep = 15.0 / 16.0
+    return math.degrees(math.atan2(keep * math.sin(turn), 1.0 - keep * math.cos(turn))) / 2.0
 
 
 @dataclass
@@ -54,6 +88,14 @@ class Plan:
     rate: float = 0.0           # degrees per sum
     complete: bool = True
     result: object = None
+    interleave: int = 0         # CAND_MODE type the page is sent for
+    angles: list = None         # carrier phase of each sum, when it wanders
+
+
+def phase_after(plan, sums):
+    if plan.angles is not None:
+        return plan.angles[sums] % 360.0
+    return (plan.start + plan.rate * sums) % 360.0
 
 
 class Transmitter:
@@ -84,7 +126,7 @@ class Transmitter:
             carrier.offset = 0 if cosine > 0.1 else 180 if cosine < -0.1 else None
             carrier.fresh = False
         elif phase != carrier.seen:
-            jump = phase - carrier.seen
+            jump = phase - (carrier.seen - carrier.lag)
             tracked = wrap180(jump)
             if carrier.offset is not None and abs(tracked) < 70:
                 carrier.offset = round(carrier.offset + jump - tracked) % 360
@@ -117,6 +159,7 @@ class Transmitter:
         start = carrier.phase
         carrier.phase = (carrier.phase + rate * 2 * length) % 360.0
         carrier.seen = carrier.phase
+        carrier.lag = average_lag(rate)
 
         polarity = None if carrier.offset is None else carrier.offset // 180
         return Plan(candidate, number, length, bits, galileo, polarity, doppler, True, beats,
@@ -126,18 +169,58 @@ class Transmitter:
         plan.beats = plan.beats[:keep]
         plan.complete = False
         carrier = self.carriers[plan.candidate]
-        carrier.phase = (plan.start + plan.rate * 2 * keep) % 360.0
+        carrier.phase = phase_after(plan, 2 * keep)
         carrier.seen = carrier.phase
 
     # The beats from this step on are sent but discarded by the block.
     def discard_from(self, plan, step):
         plan.complete = False
         carrier = self.carriers[plan.candidate]
-        carrier.seen = (plan.start + plan.rate * 2 * step) % 360.0
+        carrier.seen = phase_after(plan, 2 * step)
         if step == 0:
             carrier.fresh = True
 
-    def noise_page(self, candidate, length, noise=700):
+    # Galileo OS SIS ICD, section on interleaving: the code symbols, G2
+    # inverted, are written into N columns of 8 and sent row by row. A page
+    # sent without interleaving stands for one that the host de-interleaves.
+    def galileo_page(self, candidate, kind, phase=None, doppler=0.0, wander=0.0, amplitude=700,
+                     noise=60, interleave=True):
+        carrier = self.track(candidate, phase)
+        columns, data_bits = GALILEO_PAGES[kind]
+        bits = [self.random.getrandbits(1) for _ in range(data_bits)] + [0] * 6
+        code = [(g1, g2 ^ 1) for g1, g2 in convolve(bits)]
+        symbols = [bit for pair in code for bit in pair]
+        if interleave:
+            symbols = block_interleave(symbols, columns)
+        rate = 360.0 * doppler / 256.0
+        number = self.next_number(candidate)
+        steps = len(bits)
+
+        angles = [carrier.phase]
+        sums = []
+        for t in range(2 * steps):
+            angle = math.radians(angles[t])
+            sign = -1 if symbols[t] else 1
+            i = amplitude * sign * math.cos(angle) + self.random.gauss(0.0, noise)
+            q = amplitude * sign * math.sin(angle) + self.random.gauss(0.0, noise)
+            sums.append((model.saturate16(math.floor(i + 0.5)),
+                         model.saturate16(math.floor(q + 0.5))))
+            angles.append(angles[t] + rate + self.random.gauss(0.0, wander))
+        beats = [(model.make_tag(b, candidate, int(b == steps - 1), number),
+                  model.make_sums(sums[2 * b], sums[2 * b + 1])) for b in range(steps)]
+        start = carrier.phase
+        carrier.phase = angles[-1] % 360.0
+        carrier.seen = carrier.phase
+        carrier.lag = average_lag(rate)
+
+        polarity = None if carrier.offset is None else carrier.offset // 180
+        type_code = {30: 1, 61: 2}[columns] if interleave else 0
+        return Plan(candidate, number, steps, bits, 1, polarity, doppler, True, beats,
+                    start=start, rate=rate, interleave=type_code, angles=angles)
+
+    # The block's phase average is noise after such a page, so the carrier's
+    # offset is unknown.
+    def noise_page(self, candidate, length, noise=700, galileo=0, interleave=0):
         number = self.next_number(candidate)
         beats = []
         for t in range(length):
@@ -145,7 +228,10 @@ class Transmitter:
                      for _ in range(4)]
             tag = model.make_tag(t, candidate, int(t == length - 1), number)
             beats.append((tag, model.make_sums(parts[0:2], parts[2:4])))
-        return Plan(candidate, number, length, [], 0, None, None, False, beats)
+        if candidate in self.carriers:
+            self.carriers[candidate].offset = None
+        return Plan(candidate, number, length, [], galileo, None, None, False, beats,
+                    interleave=interleave)
 
 
 def discarded(candidate, beats):
@@ -182,16 +268,30 @@ def bursts(plans, generator, longest):
 
 # CHECKS ON A RUN
 
-def execute(name, schedule, writes=(), block=None):
+def execute(name, schedule, writes=(), block=None, timed=()):
     if block is None:
         block = model.AcqModel()
     for address, data in writes:
         block.write(address, data)
     owners = [plan for plan, _ in schedule]
     beats = [beat for _, beat in schedule]
-    outcome = model.run(beats, model=block)
+    timed = with_barriers(name, beats, timed, block.cand_mode)
+    TIMED[name] = timed
+    outcome = model.RunResult([], [], 0, 0, 0)
+    done = 0
+    for _, barrier, address, data in timed + [(None, len(beats), None, None)]:
+        part = model.run(beats[done:barrier], model=block)
+        outcome.pages += part.pages
+        done = barrier
+        if address is not None:
+            block.write(address, data)
+    outcome.records = [beat for page in outcome.pages for beat in page.records]
+    outcome.drop_count = block.drop_count
+    outcome.page_count = block.page_count
+    outcome.flight = block.flight()
 
     checks = CHECKS[name] = [0, 0, 0]
+    truth = TRUTH[name] = []
     completed = set()
     for page in outcome.pages:
         plan = owners[page.first_beat]
@@ -201,6 +301,10 @@ def execute(name, schedule, writes=(), block=None):
         plan.result = page
         assert page.length == plan.length and page.number == plan.number
         assert page.galileo == plan.galileo, f"{name}: CAND_MODE does not match the transmitter"
+        assert page.interleave == plan.interleave, (
+            f"{name}: candidate {plan.candidate} page {plan.number} decoded as type "
+            f"{page.interleave}, sent as type {plan.interleave}")
+        wanted = set()
         if plan.decode:
             checks[0] += 1
             assert page.bits == plan.bits, (
@@ -219,9 +323,32 @@ def execute(name, schedule, writes=(), block=None):
                 assert page.peak.bin in wanted, (
                     f"{name}: candidate {plan.candidate} page {plan.number} peak bin "
                     f"{page.peak.bin}, expected {sorted(wanted)}")
+        truth.append((plan, sorted(wanted)))
     expected_complete = {id(plan) for plan, _ in schedule if plan.complete}
     assert completed == expected_complete, f"{name}: a page expected to complete did not"
     return block, outcome
+
+
+# A write issued after `at` beats must land before the next step 0 of a
+# candidate whose fields it changes, since the block samples CAND_MODE there.
+# That beat is the write's barrier, where the bench holds the stream until
+# cfg_ack and where the model applies it.
+def with_barriers(name, beats, timed, cand_mode):
+    result = []
+    for at, address, data in timed:
+        barrier = len(beats)
+        if address == model.REG_CAND_MODE:
+            changed = (cand_mode ^ data) & model.CAND_MODE_MASK
+            moved = {c for c in range(8) if (changed >> c) & 1 or (changed >> (8 + 2 * c)) & 3}
+            cand_mode = data & model.CAND_MODE_MASK
+            for index in range(at, len(beats)):
+                step, candidate, _, _ = model.split_tag(beats[index][0])
+                if step == 0 and candidate in moved:
+                    barrier = index
+                    break
+        assert not result or barrier >= result[-1][1], f"{name}: timed writes out of order"
+        result.append((at, barrier, address, data))
+    return result
 
 
 def settle_polarity(transmitter, outcome):
@@ -233,10 +360,31 @@ def settle_polarity(transmitter, outcome):
 
 # FILES
 
-def write_hex(path, entries, width):
+NOTE = f"// written by {GENERATOR} from model/acq_model.py"
+
+
+# The unit bench of the ACS array reads its entries with $fscanf, so its
+# files carry the note last.
+def write_hex(path, entries, width, note_last=False):
     count_width = max(width, len(f"{len(entries):x}"))
     lines = [f"{len(entries):0{count_width}x}"] + [f"{entry:0{width}x}" for entry in entries]
+    lines = lines + [NOTE] if note_last else [NOTE] + lines
     path.write_text("\n".join(lines) + "\n")
+
+
+# Each completed page has a header word (bits and bin checked, type, number,
+# candidate, length, bin range) and its transmitted bits, 64 a word.
+def truth_entries(name):
+    entries = []
+    for plan, wanted in TRUTH[name]:
+        low, high = (wanted[0], wanted[-1]) if wanted else (0, 0)
+        entries.append(int(plan.decode) << 63 | int(bool(wanted)) << 62 | plan.interleave << 32
+                       | plan.number << 29 | plan.candidate << 26 | plan.length << 16
+                       | high << 8 | low)
+        bits = plan.bits if plan.decode else [0] * plan.length
+        for base in range(0, plan.length, 64):
+            entries.append(sum(bit << i for i, bit in enumerate(bits[base:base + 64])))
+    return entries
 
 
 def write_case(name, schedule, outcome, writes, registers):
@@ -247,6 +395,11 @@ def write_case(name, schedule, outcome, writes, registers):
     write_hex(CASES / f"{name}.cfg.hex", [(address << 32) | data for address, data in writes], 10)
     write_hex(CASES / f"{name}.regs.hex",
               [(address << 32) | value for address, value in registers], 10)
+    write_hex(CASES / f"{name}.truth.hex", truth_entries(name), 16)
+    if TIMED[name]:
+        write_hex(CASES / f"{name}.writes.hex",
+                  [at << 56 | barrier << 40 | address << 32 | data
+                   for at, barrier, address, data in TIMED[name]], 18)
     SUMMARY.append((name, len(beats), len(outcome.pages), len(outcome.records)))
 
 
@@ -259,6 +412,8 @@ def register_values(block, extra=()):
 
 SUMMARY = []
 CHECKS = {}
+TRUTH = {}
+TIMED = {}
 
 
 # SELF-CHECKS
@@ -325,6 +480,31 @@ def check_extreme_symbols():
     for _ in range(4):
         check_metric_range([(generator.choice((0, 15)), generator.choice((0, 15)))
                             for _ in range(512)])
+
+
+def check_galileo():
+    for columns, _ in GALILEO_PAGES.values():
+        order = list(range(8 * columns))
+        sent = block_interleave(order, columns)
+        assert model.deinterleave(sent, columns) == order
+        assert all(sent[t] == model.trellis_index(t, columns) for t in order)
+        assert all(sent.index(k + 1) - sent.index(k) == columns for k in range(0, len(order), 2))
+    assert model.deinterleave([3, 1, 2], 0) == [3, 1, 2]
+
+    generator = random.Random(16)
+    bits = [generator.getrandbits(1) for _ in range(250)] + [0] * 6
+    assert convolve(bits) == encode(bits, 0), "encoder differs from the model's code bits"
+
+    # A Galileo page decodes under its own type only, and the checks see it.
+    for kind in GALILEO_PAGES:
+        plan = Transmitter(generator.getrandbits(32)).galileo_page(0, kind, phase=20.0,
+                                                                   doppler=1, noise=0.0)
+        right = model.run(plan.beats, cand_mode=1 | plan.interleave << 8).pages[0]
+        assert right.bits == plan.bits and right.peak.bin == 1 and right.polarity == 0
+        assert right.interleave == plan.interleave
+        for cand_mode in (1 | 3 << 8, 0 | plan.interleave << 8):
+            wrong = model.run(plan.beats, cand_mode=cand_mode).pages[0]
+            assert wrong.bits != plan.bits, f"{kind} page decoded under CAND_MODE {cand_mode:x}"
 
 
 def check_fft():
@@ -550,7 +730,7 @@ def case_regs():
              transmitter.page(1, 244, phase=190, doppler=2, amplitude=350, noise=30, galileo=1)]
     schedule = interleaved(plans)
     block, outcome = execute("regs", schedule, writes)
-    assert block.soft_ctrl == 0x1103 and block.cand_mode == 0x02
+    assert block.soft_ctrl == 0x1103 and block.cand_mode == 0x00FFFF02
     write_case("regs", schedule, outcome, writes, register_values(block, extra=(0x20, 0xFF)))
 
 
@@ -582,6 +762,148 @@ def case_mbist():
     write_case("mbist_b", schedule, outcome, [], register_values(block))
 
 
+def cand_mode(types, galileo):
+    value = 0
+    for candidate in range(8):
+        value |= galileo[candidate] << candidate | types[candidate] << (8 + 2 * candidate)
+    return value
+
+
+def galileo_kind(type_code):
+    return {1: "inav", 2: "fnav"}[type_code]
+
+
+def case_galileo():
+    transmitter = Transmitter(1300)
+    generator = random.Random(1301)
+
+    # 0, 1 and 7 I/NAV, 2, 3 and 6 F/NAV, 4 F/NAV de-interleaved by the host, 5 GPS L5
+    types = [1, 1, 2, 2, 0, 0, 2, 1]
+    galileo = [1, 1, 1, 1, 1, 0, 1, 1]
+    writes = [(model.REG_CAND_MODE, cand_mode(types, galileo))]
+    phases = [0, 45, 90, 135, 180, 225, 270, 315]
+    bins = [0, 1, -1, 2.5, -2, 3, -3, 0.5]
+
+    def page(candidate, phase=None, wander=0.3):
+        if candidate == 5:
+            return transmitter.page(5, 512, phase=phase, doppler=bins[5])
+        if candidate == 4:
+            return transmitter.galileo_page(4, "fnav", phase=phase, doppler=bins[4],
+                                            wander=wander, interleave=False)
+        return transmitter.galileo_page(candidate, galileo_kind(types[candidate]), phase=phase,
+                                        doppler=bins[candidate], wander=wander)
+
+    # carriers around the circle, pages of all three types in bursts
+    first = [page(c, phases[c]) for c in range(8)]
+    schedule = bursts(first, generator, 24)
+    block, outcome = execute("galileo", schedule, writes)
+    settle_polarity(transmitter, outcome)
+    assert sum(plan.result.polarity for plan in first) >= 3
+
+    # continued carriers, two jumps
+    second = [page(c) for c in (3, 0, 6, 1, 5)]
+    second += [page(2, 250.0), page(7, 140.0), page(4)]
+    schedule += bursts(second, generator, 40)
+
+    timed = []
+    mode = cand_mode(types, galileo)
+
+    def retype(at, candidate, type_code, galileo_bit):
+        nonlocal mode
+        mode &= ~(1 << candidate | 3 << (8 + 2 * candidate))
+        mode |= galileo_bit << candidate | type_code << (8 + 2 * candidate)
+        timed.append((at, model.REG_CAND_MODE, mode))
+
+    # F/NAV to I/NAV written in mid-page
+    fnav = page(2)
+    retype(len(schedule) + 60, 2, 1, 1)
+    schedule += sequential([fnav])
+    types[2] = 1
+    schedule += sequential([page(2)])
+
+    # GPS L5 to F/NAV written after the last beat, while the page decodes
+    plain = transmitter.page(5, 128, doppler=bins[5])
+    schedule += sequential([plain])
+    retype(len(schedule), 5, 2, 1)
+    types[5], bins[5] = 2, -1
+    schedule += sequential([transmitter.galileo_page(5, "fnav", doppler=bins[5], wander=0.3)])
+
+    # lengths that do not match the type: no last bit at step 119 of an
+    # I/NAV page, a last bit at step 119 of an F/NAV page, and one at step 60
+    long_page = transmitter.galileo_page(1, "fnav", doppler=bins[1])
+    transmitter.discard_from(long_page, 120)
+    short_page = transmitter.galileo_page(6, "inav", doppler=bins[6])
+    short_page.complete = False
+    early = transmitter.galileo_page(7, "inav", doppler=bins[7])
+    transmitter.cut(early, 61)
+    early.beats[60] = retag(early.beats[60], last=1)
+    schedule += interleaved([long_page, short_page, early])
+    schedule += interleaved([page(1), page(6), page(7)])
+
+    # code 3 acts as none
+    retype(len(schedule), 3, 3, 0)
+    schedule += sequential([transmitter.page(3, 128, doppler=bins[3])])
+
+    # Noise-only pages, so that every soft symbol shows in the decoded bits,
+    # with each candidate under both types.
+    def noise(candidates):
+        return [transmitter.noise_page(c, 4 * model.INTERLEAVE_COLUMNS[types[c]], galileo=1,
+                                       interleave=types[c]) for c in candidates]
+
+    types = [2, 2, 2, 1, 1, 1, 1, 2]
+    timed.append((len(schedule), model.REG_CAND_MODE, cand_mode(types, [1] * 8)))
+    schedule += bursts(noise(range(8)), generator, 32)
+    types[4] = 2
+    timed.append((len(schedule), model.REG_CAND_MODE, cand_mode(types, [1] * 8)))
+    schedule += sequential(noise([4]))
+
+    # Code 3 on every candidate, then lengths of 64k + 5 steps after 512, where
+    # bits kept from the longer page would show past the page's end.
+    types = [3] * 8
+    galileo = [0, 1, 0, 1, 1, 0, 1, 0]
+    timed.append((len(schedule), model.REG_CAND_MODE, cand_mode(types, galileo)))
+    schedule += interleaved([transmitter.noise_page(c, 16, galileo=galileo[c]) for c in range(8)])
+    schedule += sequential([transmitter.noise_page(5, length) for length in (512, 69, 512, 325)])
+
+    block, outcome = execute("galileo", schedule, writes, timed=timed)
+    assert outcome.drop_count == 3
+    assert {plan.result.interleave for plan, _ in schedule if plan.result} == {0, 1, 2}
+    seen = {(plan.candidate, plan.result.interleave) for plan, _ in schedule if plan.result}
+    assert all((c, t) in seen for c in range(8) for t in (1, 2)), "a candidate lacks a type"
+    write_case("galileo", schedule, outcome, writes, register_values(block))
+
+
+# Two rate cases, the second continuing from the first.
+def case_galileo_rate():
+    transmitter = Transmitter(1400)
+    bins = [1, -2, 0.5, 3]
+    phases = [30, 120, 200, 300]
+    writes = [(model.REG_CAND_MODE, cand_mode([2, 2, 2, 2, 0, 0, 0, 0], [1, 1, 1, 1, 0, 0, 0, 0]))]
+    plans = [transmitter.galileo_page(c, "fnav", phase=phases[c] if round_ == 0 else None,
+                                      doppler=bins[c], wander=0.2)
+             for round_ in range(6) for c in (0, 2, 1, 3)]
+    schedule = sequential(plans)
+    block, outcome = execute("fnav_rotation", schedule, writes)
+    assert len(outcome.pages) == 24
+    write_case("fnav_rotation", schedule, outcome, writes, register_values(block))
+
+    # 512-step GPS L5 pages of candidates 1 and 3 load into symbol bank 0 while
+    # the F/NAV pages of candidates 0 and 2 decode
+    writes = [(model.REG_CAND_MODE, cand_mode([2, 0, 2, 0, 0, 0, 0, 0], [1, 0, 1, 0, 0, 0, 0, 0]))]
+    plans = []
+    for _ in range(6):
+        for c in range(4):
+            if c in (0, 2):
+                plans.append(transmitter.galileo_page(c, "fnav", doppler=bins[c], wander=0.2))
+            else:
+                plans.append(transmitter.page(c, 512, doppler=bins[c]))
+    schedule = sequential(plans)
+    block.beat_index = 0
+    block, outcome = execute("fnav_l5", schedule, writes, block=block)
+    assert len(outcome.pages) == 24
+    write_case("fnav_l5", schedule, outcome, writes, register_values(block))
+
+
 # UNIT VECTORS
 
 def unit_acs():
@@ -589,15 +911,15 @@ def unit_acs():
     plan = transmitter.page(0, 512, phase=25, doppler=1, noise=350)
     page = model.run(plan.beats).pages[0]
     assert page.bits == plan.bits
-    check_metric_range(page.symbols)
-    metrics, decisions = model.forward(page.symbols)
+    check_metric_range(page.trellis)
+    metrics, decisions = model.forward(page.trellis)
     assert decisions == page.decisions and metrics == page.metrics
-    write_hex(CASES / "acs.in.hex", [r1 | r2 << 4 for r1, r2 in page.symbols], 2)
-    write_hex(CASES / "acs.dec.hex", decisions, 16)
+    write_hex(CASES / "acs.in.hex", [r1 | r2 << 4 for r1, r2 in page.trellis], 2, note_last=True)
+    write_hex(CASES / "acs.dec.hex", decisions, 16, note_last=True)
     packed = 0
     for state, metric in enumerate(metrics):
         packed |= metric << (10 * state)
-    write_hex(CASES / "acs.pm.hex", [packed], 160)
+    write_hex(CASES / "acs.pm.hex", [packed], 160, note_last=True)
 
 
 def unit_fft():
@@ -631,15 +953,31 @@ def unit_fft():
     write_hex(CASES / "fft.peak.hex", peaks, 22)
 
 
+# Stale files are only those that carry this generator's note.
+def own_files(folder):
+    found = []
+    for path in folder.glob("*.hex"):
+        lines = path.read_text().strip().split("\n")
+        if NOTE in (lines[0], lines[-1]):
+            found.append(path)
+    return found
+
+
 def main():
+    global CASES
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=Path, default=CASES, help="case folder")
+    CASES = parser.parse_args().out
+
     check_tables()
     check_cordic()
     check_noise_free_decode()
     check_extreme_symbols()
+    check_galileo()
     check_fft()
 
     CASES.mkdir(parents=True, exist_ok=True)
-    for stale in CASES.glob("*.hex"):
+    for stale in own_files(CASES):
         stale.unlink()
     case_workload()
     case_phases()
@@ -651,9 +989,10 @@ def main():
     case_reset_reg()
     case_regs()
     case_mbist()
+    case_galileo()
+    case_galileo_rate()
     unit_acs()
     unit_fft()
-    (CASES / "README").write_text("Generated by tests/gen_cases.py from model/acq_model.py.\n")
 
     for name, beats, pages, records in SUMMARY:
         bits, polarity, peak = CHECKS[name]

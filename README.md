@@ -55,10 +55,15 @@ the worst: 13.7 mV on VDD, 18.8 mV on VSS).
 
 ## RTL freeze
 
-The RTL is frozen at commit 269204b. The first full pass through routing
+The RTL was frozen at commit 269204b. The first full pass through routing
 asked for one change, the reset of the peak search's step counts (runs, r11).
-From this commit on, an RTL change needs a reason from a report, a review
-finding or a failing test, and the commit that makes it names that reason.
+From then on, an RTL change needs a reason from a report, a review finding or
+a failing test, and the commit that makes it names that reason. The one
+change since is the Galileo block interleaving of review finding C3, with
+the row-register symbol fetch of finding G1 (design review). Pages without
+interleaving keep their records and their cycle timing: every earlier bench
+run gives the same records, and the workload still measures 518 cycles per
+candidate. The outline stays the one fixed at freeze.
 
 ## Open items
 
