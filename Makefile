@@ -77,7 +77,7 @@ $(eval $(call key,global_place,$(BUILD_DIR)/2_pdn.odb flow/platform.tcl flow/pin
 $(eval $(call stage,3_global_place.odb,global_place))
 
 repair: $(BUILD_DIR)/3_repair.odb
-$(eval $(call key,repair,$(BUILD_DIR)/3_global_place.odb flow/platform.tcl flow/acq.sdc flow/repair.tcl))
+$(eval $(call key,repair,$(BUILD_DIR)/3_global_place.odb flow/corners.tcl flow/acq.sdc flow/repair.tcl))
 $(eval $(call stage,3_repair.odb,repair))
 
 place: $(BUILD_DIR)/reports/synth_units.txt $(BUILD_DIR)/3_place.odb timing
@@ -86,7 +86,7 @@ $(eval $(call stage,3_place.odb,place))
 
 # Placed timing in the functional mode, with scan_en held at 0.
 timing: $(BUILD_DIR)/reports/place_timing.txt
-$(eval $(call key,timing,$(BUILD_DIR)/3_place.odb flow/platform.tcl flow/acq.sdc flow/report_timing.tcl))
+$(eval $(call key,timing,$(BUILD_DIR)/3_place.odb flow/corners.tcl flow/acq.sdc flow/report_timing.tcl))
 $(BUILD_DIR)/reports/place_timing.txt: $(BUILD_DIR)/timing.key
 	ACQ_MODE=func $(OPENROAD) -log $(BUILD_DIR)/logs/timing.log flow/report_timing.tcl > /dev/null \
 	  || { tail -20 $(BUILD_DIR)/logs/timing.log; exit 1; }

@@ -173,14 +173,242 @@ foreach iterm $macro_clock_pins {
 global_connect
 puts "stage cts: [llength $leaves] leaf buffers, $macro_buffers macro clock buffers for [llength $macro_clock_pins] pins"
 
-# CONSTRAINTS AFTER THE TREE
-# The SDC is read again with the tree built, so that clocks are propagated and the port budgets count from
-# the registers' mean clock arrival.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_DIR)/acq.sdc
-# The flow leaves scan_en free so that shift paths get hold repair. Its setup at the core period belongs to
-# neither mode (held at 0 in func, a 10 ns period in shift), so setup repair leaves it out.
-set_false_path -setup -from [get_ports scan_en]
+# LEAVES
+# With -clk_nets the tree builder buffers a net behind a clock gate only if it is listed (all gates' nets are,
+# above), and it clusters sinks only on large nets: the self-test's gated net (54 registers) got a plain
+# H-tree whose leaf clknet_2_0__leaf_u_mbist/gclk spread 74 x 76 um to its 10 failure flags beside the macros,
+# past the 30 um cluster cap, and read 67.7 ps of clock slew at TT against sign-off's 60 (r16). Every net of
+# the clock network, found from the clock ports through buffers and gates, is checked here:
+# - a net that drives registers or macros directly over more than split_span on a side is split: its sinks
+#   are cut at the widest gap along the longer side until each group lies within the cluster cap. Where a
+#   buffer drives the leaf, each further group gets a copy of that buffer, at the group's centre and on the
+#   buffer's own input net, so the sinks keep their level and their branch its balance (a first try that
+#   put a new level under a long traceback leaf moved that branch's middle and cost 12 ps of skew at SS).
+#   Where a gate or a port drives the sinks straight away (a net without a tree), each group gets a leaf
+#   buffer at its centre. The tree builder's own clusters reach up to 41 um on a side with 30 sinks and
+#   stay under 45 ps, so split_span is half as much again as the cap;
+# - a leaf whose worst clock pin still sees more than leaf_slew_target at TT gets a stronger driver.
+# The target leaves room below sign-off's 60 ps for the step from estimated to extracted wires (r16's
+# survivor leaves read 53 ps estimated and 55 ps extracted).
+set cluster_cap 30.0
+set split_span 45.0
+set leaf_slew_target 45.0
+set leaf_master BUFx8_ASAP7_75t_SL
+set stronger {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+  BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+proc clock_kind {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return sink
+  }
+  set name [$master getName]
+  if {[regexp {^(BUF|CKINV|INV|HB)} $name]} {
+    return buffer
+  }
+  if {[string match ICG* $name]} {
+    return gate
+  }
+  return sink
+}
+# Every clock net with its sink pins (registers and macros): a dict of net to sink iterms.
+proc clock_leaves {} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach port {clk reg_clk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend pending [$bterm getNet]
+    }
+  }
+  set leaves [dict create]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      switch [clock_kind $inst] {
+        buffer {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend pending $output
+          }
+        }
+        gate {
+          if {[[$iterm getMTerm] getName] eq "CLK"} {
+            set output [[$inst findITerm GCLK] getNet]
+            if {$output ne "NULL"} {
+              lappend pending $output
+            }
+          }
+        }
+        default {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if {[llength $sinks]} {
+      dict set leaves $net $sinks
+    }
+  }
+  return $leaves
+}
+proc span {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+               [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+# Points are {iterm x y} in microns; groups within cap microns on both sides.
+proc split_points {points cap} {
+  lassign [span $points] width height
+  if {[llength $points] < 2 || max($width, $height) <= $cap} {
+    return [list $points]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set cut 1
+  set widest -1.0
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $cap] \
+                 [split_points [lrange $sorted $cut end] $cap]]
+}
+proc tt_slew {pin} {
+  sta::redirect_string_begin
+  report_slews -corner TT $pin
+  set text [sta::redirect_string_end]
+  if {[regexp {\^ [-0-9.e]+:([-0-9.e]+)} $text -> late]} {
+    return $late
+  }
+  return 0.0
+}
+set split_buffers 0
+set split_nets 0
+dict for {net sinks} [clock_leaves] {
+  set points {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  lassign [span $points] width height
+  if {max($width, $height) <= $split_span} continue
+  set groups [split_points $points $cluster_cap]
+  if {[llength $groups] < 2} continue
+  puts [format "stage cts: leaf %s spans %.1f x %.1f um to %d sinks, split in %d" [$net getName] $width $height \
+    [llength $sinks] [llength $groups]]
+  incr split_nets
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [clock_kind [$driver getInst]] eq "buffer"} {
+    # The driver keeps the first group and moves to its centre; each other group gets a copy.
+    set leaf [$driver getInst]
+    set parent [[$leaf findITerm A] getNet]
+    set first 1
+    foreach group $groups {
+      set x 0.0
+      set y 0.0
+      foreach point $group {
+        set x [expr {$x + [lindex $point 1]}]
+        set y [expr {$y + [lindex $point 2]}]
+      }
+      set x [expr {round($x / [llength $group] * $dbu)}]
+      set y [expr {round($y / [llength $group] * $dbu)}]
+      if {$first} {
+        $leaf setLocation $x $y
+        set first 0
+        continue
+      }
+      set copy [odb::dbInst_create $block [$leaf getMaster] clk_split_$split_buffers]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect $parent
+      set copy_net [odb::dbNet_create $block clk_split_${split_buffers}_net]
+      $copy_net setSigType CLOCK
+      [$copy findITerm Y] connect $copy_net
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr split_buffers
+    }
+    continue
+  }
+  foreach group $groups {
+    set pins {}
+    set x 0.0
+    set y 0.0
+    foreach point $group {
+      set iterm [lindex $point 0]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set x [expr {$x + [lindex $point 1]}]
+      set y [expr {$y + [lindex $point 2]}]
+    }
+    set count [llength $group]
+    insert_buffer -buffer_cell $leaf_master -net [get_nets -quiet [$net getName]] -load_pins $pins \
+      -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name clk_split_$split_buffers
+    incr split_buffers
+  }
+}
+puts "stage cts: $split_nets clock nets split (over $split_span um), $split_buffers leaf buffers added"
+global_connect
+detailed_placement
+# Slews at the clock pins are the tree's only once the clocks propagate.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set upsized 0
+for {set round 0} {$round < 3} {incr round} {
+  set changed 0
+  set worst_all 0.0
+  dict for {net sinks} [clock_leaves] {
+    set worst 0.0
+    foreach iterm $sinks {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      set worst [expr {max($worst, [tt_slew $pin])}]
+    }
+    set worst_all [expr {max($worst_all, $worst)}]
+    if {$worst <= $leaf_slew_target} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [clock_kind [$driver getInst]] ne "buffer"} {
+      puts [format "stage cts: leaf %s reads %.1f ps at TT and has no buffer to size" [$net getName] $worst]
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set at [lsearch -exact $stronger $master]
+    if {$at < 0 || $at >= [llength $stronger] - 1} continue
+    set next [lindex $stronger [expr {$at + 1}]]
+    while {$next eq $master && $at < [llength $stronger] - 1} {
+      incr at
+      set next [lindex $stronger $at]
+    }
+    if {$next eq $master} continue
+    puts [format "stage cts: leaf %s reads %.1f ps at TT, %s to %s" [$net getName] $worst $master $next]
+    # Every corner has its own copy of the cell; the first names the master.
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$next] 0]
+    incr upsized
+    incr changed
+  }
+  puts [format "stage cts: leaf round %d, worst clock pin slew %.1f ps at TT, %d drivers stronger" $round $worst_all $changed]
+  if {!$changed} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# PROPAGATED CLOCKS
+# The balance below reads propagated arrivals. The SDC is read again with the tree built only after it, once
+# the tree is final, so that the port budgets count from the register nearest the final mean arrival.
+set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
@@ -252,12 +480,14 @@ for {set round 0} {$round < 4} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
-# A register that the tree builder hung on an upper tree net comes early; each one more than 30 ps before
-# the target gets BUFx2 delay buffers at its clock pin.
+# A register that the tree builder hung on an upper tree net comes early, and so do the registers of a split
+# leaf, whose buffer copy sits beside them (20 to 22 ps early at SS on r16's placement, which set the skew at
+# 84 ps on global routes). Each register more than 15 ps before the target gets BUFx2 delay buffers at its
+# clock pin, one for each 15 ps.
 set single 0
 foreach pin [all_registers -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival >= $target - 30.0} continue
+  if {$arrival >= $target - $step} continue
   set db_pin [sta::sta_to_db_pin $pin]
   if {![info exists ::branch_of([[$db_pin getNet] getName])]} continue
   lassign [[$db_pin getInst] getLocation] x y
@@ -272,13 +502,31 @@ foreach pin [all_registers -clock_pins] {
 puts "stage cts: $single delay buffers in front of single registers that came early"
 detailed_placement
 
+# CONSTRAINTS AFTER THE TREE
+# As sign-off reads them: parasitics, the SDC with the tree built (propagated clocks, port budgets from the
+# register nearest the mean arrival at each corner), parasitics again. The flow leaves scan_en free, so
+# that one repair covers the hold paths of the functional and the shift mode together. Its setup at the
+# core period belongs to neither mode (held at 0 in func, a 10 ns period in shift), so setup repair leaves
+# it out.
+estimate_parasitics -placement
+read_constraints free {estimate_parasitics -placement}
+set_false_path -setup -from [get_ports scan_en]
+report_corners cts_tree
+hold_by_mode cts_tree
+
 # TIMING REPAIR
-# Setup and hold at the slow and the fast corner together. The hold margin covers the step from estimated to
-# extracted parasitics.
+# Setup and hold at SS, TT and FF together, both modes (scan_en free).
+# HOLD MARGIN: 15 ps at every corner. On r16 the flow's hold read +17.3 ps (SS) and +7.1 ps (FF) here on
+# placement estimates, +15.1 and +10.0 at global route, and sign-off read +5.4 and +1.9 on the extracted
+# routing: the steps from placement estimates to extracted wires took up to 10 ps. The routing stage repairs
+# again at global route with its own 10 ps, and sign-off asks for 0; 15 ps here leaves about 5 ps at sign-off
+# after a step as large as r16's. The extra buffers cost setup only on short paths (setup keeps its 5 ps
+# margin and is repaired again after them).
+set hold_margin 15
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 # Hold buffers land on some paths that were just met, so setup is repaired once more, keeping them.
 repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
 detailed_placement
@@ -287,5 +535,6 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_corners cts
+hold_by_mode cts
 
 write_db $build/4_cts.odb

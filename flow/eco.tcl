@@ -3,10 +3,6 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 read_db $build/5_route.odb
 design_settings
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_DIR)/acq.sdc
-# As in the routing stage: scan_en is free, and its setup belongs to neither mode.
-set_false_path -setup -from [get_ports scan_en]
 set block [ord::get_db_block]
 
 # ECO ON THE ROUTED DATABASE
@@ -105,15 +101,17 @@ proc report_branches {stage} {
   return $middles
 }
 
-# Extraction, written to SPEF and read back for each corner, as sign-off times the design.
+# Extraction, written to SPEF and read back for each corner, as sign-off times the design: SPEF, the SDC of
+# the functional mode (scan_en held at 0), SPEF again, so that the port budgets count from the register
+# nearest the mean arrival on these wires (corners.tcl, read_constraints). Hold is then read in both modes.
 proc extract {stage} {
   global build
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $build/eco.spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $build/eco.spef
-  }
+  read_spef_corners $build/eco.spef
+  read_constraints func [list read_spef_corners $build/eco.spef]
   report_corners $stage
+  hold_by_mode $stage func
 }
 
 extract eco

@@ -1,4 +1,7 @@
-source $::env(FLOW_DIR)/platform.tcl
+# The Liberty files are sign-off's (corners.tcl), at the slow corner alone: before the tree the flow
+# repairs and reports setup only, which binds at SS (r16: +29.9 ps at SS, +301 ps at TT).
+set corners SS
+source $::env(FLOW_DIR)/corners.tcl
 set build $::env(BUILD_DIR)
 read_db $build/3_global_place.odb
 design_settings

@@ -3,11 +3,6 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 read_db $build/4_cts.odb
 design_settings
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_DIR)/acq.sdc
-# The flow leaves scan_en free so that shift paths get hold repair. Its setup at the core period belongs to
-# neither mode (held at 0 in func, a 10 ns period in shift), so setup repair leaves it out.
-set_false_path -setup -from [get_ports scan_en]
 set_wire_rc -clock -layer M5
 
 # GLOBAL ROUTE
@@ -18,7 +13,14 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.2
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+
+# CONSTRAINTS ON THE GLOBAL ROUTES
+# Read as sign-off reads them (corners.tcl). The flow leaves scan_en free so that shift paths get hold repair.
+# Its setup at the core period belongs to neither mode (held at 0 in func, a 10 ns period in shift), so setup
+# repair leaves it out.
 estimate_parasitics -global_routing
+read_constraints free {estimate_parasitics -global_routing}
+set_false_path -setup -from [get_ports scan_en]
 
 # REPAIR ON GLOBAL ROUTES
 repair_design
