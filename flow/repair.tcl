@@ -6,6 +6,10 @@ set build $::env(BUILD_DIR)
 read_db $build/3_global_place.odb
 design_settings
 read_sdc $::env(FLOW_DIR)/acq.sdc
+# The flow leaves scan_en free. Its setup at the core period belongs to neither mode (held at 0 in func, a
+# 10 ns period in shift), so setup repair leaves it out, as the later stages do. Timed, it showed -1.6 ns at
+# every scan flop's SE pin and kept repair busy for minutes on paths that no mode has (r17).
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # Ports switch through a buffer of their own, so the drivers and loads outside see a known cell.
