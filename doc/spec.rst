@@ -297,22 +297,27 @@ area, before the clock tree and repair. The macros cover 7,584 um2 (ten
 core of about 194 x 130 um. The first placement (runs, r02) measured
 12,133 um2 of cells with 10,062 scan flip-flops, so the core is
 235.44 x 155.52 um and the die 239.76 x 159.84 um, with a 2.16 um margin.
+This outline was fixed at RTL freeze. The Galileo block interleaving added
+874 flip-flops and about 5,700 cells, and raised the starting utilization on
+the same outline from 54.04% to 56.05% (runs, r17).
 
-Cells by unit, from the trial synthesis (runs, r01), against the plan:
+Cells by unit, from the trial synthesis (runs, r01) and after the Galileo
+block interleaving (runs, r17), against the plan:
 
-======================================  ========  ========
-unit                                    plan      measured
-======================================  ========  ========
-``acq_sum_in``, ``acq_soft_symbol``     13,000    34,042
-``acq_survivor`` with the ACS array     12,000    16,318
-``acq_traceback``, ``acq_wipe``         3,000     5,302
-``acq_fft`` with ``acq_peak``           16,000    27,618
-``acq_result_out``, ``acq_regs``,       3,000     5,294
+======================================  ========  ========  ========
+unit                                    plan      r01       r17
+======================================  ========  ========  ========
+``acq_sum_in``, ``acq_soft_symbol``     13,000    34,042    34,772
+``acq_survivor`` with the ACS array     12,000    16,318    19,683
+and ``acq_symbol_fetch``
+``acq_traceback``, ``acq_wipe``         3,000     5,302     7,427
+``acq_fft`` with ``acq_peak``           16,000    27,618    27,467
+``acq_result_out``, ``acq_regs``,       3,000     5,294     5,379
 ``acq_cfg_port``, synchronizers
-``acq_mbist`` and the wrappers          3,000     2,917
-top level                               --        1,203
-total                                   50,000    92,694
-======================================  ========  ========
+``acq_mbist`` and the wrappers          3,000     2,917     2,917
+top level                               --        1,203     1,203
+total                                   50,000    92,694    98,848
+======================================  ========  ========  ========
 
 The soft-symbol unit and the FFT butterfly carry most of the excess: the
 CORDIC, the 21-stage delay line of the raw sums, the per-candidate contexts

@@ -25,6 +25,11 @@ r14    7a7f842  sign-off        +26.8     0.0       +2.0       0         0      
 r15    ebfa906  CI, clean       --        --        --         --        --     --              ``r15_ci_clean_clone.rst``
 r16    55f87f6  tree, sign-off  +29.9     0.0       +1.9       0         0      12,552 cells,   ``r16_clock_tree_fix.rst``
                                                                                  7,584 macros
+r17    dbf6507  placement       +12.1     0.0       +26.8      --        --     12,939 cells,   ``r17_galileo_placement.rst``
+                                                                                 7,584 macros
+r18    8255f9b  grid, IR        --        --        --         --        --     --              ``r18_power_grid.rst``
+r19    2e11291  tree, global    -22.4     --        +11.7      --        --     --              ``r19_gated_leaves.rst``
+                route
 =====  =======  ==============  ========  ========  =========  ========  =====  ==============  =====================================
 
 WNS and TNS are setup at SS in ``func`` and hold the worst hold slack, with
@@ -32,3 +37,6 @@ ideal clocks up to r05 and with the built tree and global-route parasitics in
 r06, and the sign-off's figures on extracted parasitics from r12 on. The DRC
 figure of r07 is the router's count when the run stopped, not a final count;
 from r12 on it is the router's final count, and the sign-off's deck passed. r08 to r11 and r15 decided the tests and CI rather than the layout.
+r18 and r19 ran on r16's placement and routing: r18 rebuilt only the power
+grid and judged its IR drop with sign-off's own check, and r19 rebuilt the
+clock tree and judged it at global route, before that stage's repair.

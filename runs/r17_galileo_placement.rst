@@ -1,0 +1,72 @@
+r17: Galileo interleaving placed on the fixed outline
+====================================================
+
+The Galileo block interleaving (review findings C3 and G1) adds a symbol
+fetch with eight 64-bit row registers to the decode, a page sign buffer of
+488 bits to the trace-back, a sign lookup through the permutation to the
+wipe, and a two-bit type that travels with each page. This run synthesized
+and placed it on the outline fixed at RTL freeze: the RTL of commit dbf6507
+with the flow of 39b9f15, except that ``flow/floorplan.tcl`` already held the
+fixed outline (67693b1). The power grid was still r16's, which does not move
+the cells.
+
+The floorplan stage had sized the die from the cell area until this run. The
+first attempt therefore came out at 243.81 x 162.54 um, outside the locked
+outline, and was stopped after placement. The die is now fixed at 239.76 x
+159.84 um and the floorplan check holds it there.
+
+Synthesis
+---------
+
+=======================================  ========  ========  ========
+unit                                     r01       r16       r17
+=======================================  ========  ========  ========
+``acq_sum_in``, ``acq_soft_symbol``      34,042    34,404    34,772
+``acq_survivor`` with the ACS array      16,318    16,318    19,683
+(of which ``acq_symbol_fetch``)          --        --        4,255
+``acq_traceback``, ``acq_wipe``          5,302     5,302     7,427
+``acq_fft`` with ``acq_peak``            27,618    27,670    27,467
+``acq_result_out``, ``acq_regs``,        5,294     5,294     5,379
+``acq_cfg_port``, synchronizers
+``acq_mbist`` and the wrappers           2,917     2,917     2,917
+top level                                1,203     1,203     1,203
+total                                    92,694    93,108    98,848
+=======================================  ========  ========  ========
+
+The symbol fetch holds 572 flops (512 row bits, ready flags, next-word
+addresses and the registered symbol pair), and about 1,000 of its cells are
+the enable multiplexers of the row bits. The sign buffer grew from 256 to 488
+bits. The total stays under the specification's ceiling of 100,000 cells,
+with 1.2% to spare.
+
+Placement
+---------
+
+::
+
+  die 239.760 x 159.840 um, core 235.440 x 155.520 um
+  cells 12938.9 um2 with 10936 scan flops, macros 7584.2 um2
+  utilization 56.05%
+
+  mode func, corner SS, placement parasitics
+  setup WNS 12.1 ps, TNS 0.0 ps
+  hold WNS 26.8 ps
+  cells 95074, SLVT 21607 (22.7%)
+
+The starting utilization rises from 54.04% (r12) to 56.05% on the same
+outline. Setup at SS, with scan flops, clock gates, the 5% derate, the 10%
+SRAM derate and 33 ps of uncertainty, has no failing path, so no path misses
+by more than 5% of the period and the RTL needs no change for timing. The
+worst paths are the phase averages of the soft-symbol unit, as before; none
+runs through the new logic.
+
+The repair stage of this run spent 284 s on the setup of the scan enable's
+paths, -1.6 ns at every SE pin with scan_en free, although no mode has them
+(func holds scan_en at 0, shift runs at 10 ns). It now leaves them out, as
+the later stages do (2bdbf97). The run of record placed the design again
+with that stage: repair took 35 s, and setup at SS reads +3.2 ps with the
+same worst endpoints, hold +26.2 ps, 94,964 cells and 22.4% SLVT.
+
+Not checked here: the clock tree, routing and sign-off of this netlist,
+which the run of record covers. The max-slew lines of the placed report are
+the 16 tied scan outputs, which the scan stage replaces.
