@@ -1,36 +1,36 @@
 Runs
 ====
 
-=====  =======  ==============  ========  ========  =========  ========  =====  ==============  =====================================
-run    commit   stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    area (um2)      record
-=====  =======  ==============  ========  ========  =========  ========  =====  ==============  =====================================
-r01    f3ee16a  synthesis       --        --        --         --        --     11,245 cells    ``r01_trial_synthesis.rst``
-r02    c7edc0c  placement       -7.7      -24.5     27.5       --        --     12,133 cells,   ``r02_placement.rst``
-                                                                                 7,584 macros
-r03    c7edc0c  grid only       --        --        --         --        --     --              ``r03_grid_ir.rst``
-r04    9f2dc72  placement       +20.6     0.0       25.7       --        --     12,191 cells,   ``r04_placement_rebuild.rst``
-                                                                                 7,584 macros
-r05    9cad382  scan chains     +17.8     0.0       26.6       --        --     12,191 cells,   ``r05_scan.rst``
-                                                                                 7,584 macros
-r06    998fae0  global route    +5.1      0.0       13.2       0         --     --              ``r06_clock_tree_global_route.rst``
-r07    998fae0  route, stopped  --        --        --         0         1631   --              ``r07_detailed_route_stopped.rst``
-r08    049c3ce  bench, mutants  --        --        --         --        --     --              ``r08_function_checks.rst``
-r09    d1034de  four-state      --        --        --         --        --     --              ``r09_four_state.rst``
-r10    cb97734  CI, clean       --        --        --         --        --     --              ``r10_ci_clean_clone.rst``
-r11    269204b  four-state      --        --        --         --        --     --              ``r11_four_state_fix.rst``
-r12    269204b  route, sign-off -8.8      -16.2     -41.1      0         0      12,522 cells   ``r12_route_and_first_signoff.rst``
-r13    802cc8e  clock ECO       --        --        --         --        --     --              ``r13_clock_eco_attempts.rst``
-r14    7a7f842  sign-off        +26.8     0.0       +2.0       0         0      12,522 cells,   ``r14_signoff.rst``
-                                                                                 7,584 macros
-r15    ebfa906  CI, clean       --        --        --         --        --     --              ``r15_ci_clean_clone.rst``
-r16    55f87f6  tree, sign-off  +29.9     0.0       +1.9       0         0      12,552 cells,   ``r16_clock_tree_fix.rst``
-                                                                                 7,584 macros
-r17    dbf6507  placement       +12.1     0.0       +26.8      --        --     12,939 cells,   ``r17_galileo_placement.rst``
-                                                                                 7,584 macros
-r18    8255f9b  grid, IR        --        --        --         --        --     --              ``r18_power_grid.rst``
-r19    2e11291  tree, global    -22.4     --        +11.7      --        --     --              ``r19_gated_leaves.rst``
+=====  =======  ================  ========  ========  =========  ========  =====  ==============  =====================================
+run    commit   stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    area (um2)      record
+=====  =======  ================  ========  ========  =========  ========  =====  ==============  =====================================
+r01    f3ee16a  synthesis         --        --        --         --        --     11,245 cells    ``r01_trial_synthesis.rst``
+r02    c7edc0c  placement         -7.7      -24.5     27.5       --        --     12,133 cells,   ``r02_placement.rst``
+                                                                                   7,584 macros
+r03    c7edc0c  grid only         --        --        --         --        --     --              ``r03_grid_ir.rst``
+r04    9f2dc72  placement         +20.6     0.0       25.7       --        --     12,191 cells,   ``r04_placement_rebuild.rst``
+                                                                                   7,584 macros
+r05    9cad382  scan chains       +17.8     0.0       26.6       --        --     12,191 cells,   ``r05_scan.rst``
+                                                                                   7,584 macros
+r06    998fae0  global route      +5.1      0.0       13.2       0         --     --              ``r06_clock_tree_global_route.rst``
+r07    998fae0  route, stopped    --        --        --         0         1631   --              ``r07_detailed_route_stopped.rst``
+r08    049c3ce  bench, mutants    --        --        --         --        --     --              ``r08_function_checks.rst``
+r09    d1034de  four-state        --        --        --         --        --     --              ``r09_four_state.rst``
+r10    cb97734  CI, clean         --        --        --         --        --     --              ``r10_ci_clean_clone.rst``
+r11    269204b  four-state        --        --        --         --        --     --              ``r11_four_state_fix.rst``
+r12    269204b  route, sign-off   -8.8      -16.2     -41.1      0         0      12,522 cells   ``r12_route_and_first_signoff.rst``
+r13    802cc8e  clock ECO         --        --        --         --        --     --              ``r13_clock_eco_attempts.rst``
+r14    7a7f842  sign-off          +26.8     0.0       +2.0       0         0      12,522 cells,   ``r14_signoff.rst``
+                                                                                   7,584 macros
+r15    ebfa906  CI, clean         --        --        --         --        --     --              ``r15_ci_clean_clone.rst``
+r16    55f87f6  tree, sign-off    +29.9     0.0       +1.9       0         0      12,552 cells,   ``r16_clock_tree_fix.rst``
+                                                                                   7,584 macros
+r17    dbf6507  placement         +12.1     0.0       +26.8      --        --     12,939 cells,   ``r17_galileo_placement.rst``
+                                                                                   7,584 macros
+r18    8255f9b  grid, IR          --        --        --         --        --     --              ``r18_power_grid.rst``
+r19    2e11291  tree, global      -22.4     --        +11.7      --        --     --              ``r19_gated_leaves.rst``
                 route
-=====  =======  ==============  ========  ========  =========  ========  =====  ==============  =====================================
+=====  =======  ================  ========  ========  =========  ========  =====  ==============  =====================================
 
 WNS and TNS are setup at SS in ``func`` and hold the worst hold slack, with
 ideal clocks up to r05 and with the built tree and global-route parasitics in
