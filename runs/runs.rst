@@ -18,7 +18,7 @@ r08    049c3ce  bench, mutants    --        --        --         --        --   
 r09    d1034de  four-state        --        --        --         --        --     --              ``r09_four_state.rst``
 r10    cb97734  CI, clean         --        --        --         --        --     --              ``r10_ci_clean_clone.rst``
 r11    269204b  four-state        --        --        --         --        --     --              ``r11_four_state_fix.rst``
-r12    269204b  route, sign-off   -8.8      -16.2     -41.1      0         0      12,522 cells   ``r12_route_and_first_signoff.rst``
+r12    269204b  route, sign-off   -8.8      -16.2     -41.1      0         0      12,522 cells    ``r12_route_and_first_signoff.rst``
 r13    802cc8e  clock ECO         --        --        --         --        --     --              ``r13_clock_eco_attempts.rst``
 r14    7a7f842  sign-off          +26.8     0.0       +2.0       0         0      12,522 cells,   ``r14_signoff.rst``
                                                                                    7,584 macros
