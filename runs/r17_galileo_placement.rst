@@ -70,3 +70,51 @@ same worst endpoints, hold +26.2 ps, 94,964 cells and 22.4% SLVT.
 Not checked here: the clock tree, routing and sign-off of this netlist,
 which the run of record covers. The max-slew lines of the placed report are
 the 16 tied scan outputs, which the scan stage replaces.
+
+Function checks
+---------------
+
+``signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants``
+on a clean clone at 2bdbf97 (the RTL, bench and cases of dbf6507)::
+
+  PASS  design       14 of 14 items passed, 10 s
+  PASS  bench        16 of 16 items passed, 38 s
+  PASS  coverage     3 of 3 items passed, 43 s
+  PASS  mutants      2 of 2 items passed, 224 s
+  figures: bench_cycles_per_candidate=518 bench_fnav_cycles_per_candidate=516 bench_fnav_l5_cycles_per_candidate=518
+
+=================================  ==========  ==========
+figure                             r16         r17
+=================================  ==========  ==========
+bench runs                         12          12
+workload, cycles per candidate     518         518
+F/NAV rotation (``galileo_rate``)  --          516
+F/NAV with L5 loading              --          518
+line coverage                      99.3%       99.29%
+branch coverage                    98.6%       98.73%
+mutants, all                       93.3%       93.3% (28 of 30)
+mutants, control                   95.0%       90.0% (18 of 20)
+=================================  ==========  ==========
+
+The twelve runs are those of r16 with ``reset_core`` and ``reset_reg`` in
+one run (``resets``) and ``regs`` and ``mbist`` in another (``regs_mbist``),
+each test unchanged, which makes room for ``galileo`` and ``galileo_rate``
+under the twelve-run limit. The mutant draw changed with the new RTL. Four
+mutants survive, none in a proof of equivalence:
+
+* ``acq_result_out.sv:87``, a bit of the decode record's length mask: the
+  trace-back already clears the bits past step L-1, so the mask is
+  redundant.
+* ``acq_survivor.sv:61``, the registered reset in ``page_ready``: it matters
+  only while the core is in reset, when no page arrives.
+* ``acq_symbol_fetch.sv:79``, the load of the word count at a page start:
+  a stale count only adds reads at the end of a page, which no output shows.
+* ``acq_wipe.sv:144``, the load of the window's last word: the window
+  length is held through the read, so a late load gives the same value.
+
+Two survivors in the new logic of the first draw (a bit of the type field
+in ``acq_sum_in`` and the row register load in ``acq_symbol_fetch``) were
+caught once the ``galileo`` run gained noise-only interleaved pages of both
+types on every candidate. The stage cycles of an interleaved page (L + 16 in
+the decode, L + W + 16 in the trace-back) come from the unit bench and the
+design, not from a top-level measurement.
