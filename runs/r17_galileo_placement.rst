@@ -100,15 +100,17 @@ The twelve runs are those of r16 with ``reset_core`` and ``reset_reg`` in
 one run (``resets``) and ``regs`` and ``mbist`` in another (``regs_mbist``),
 each test unchanged, which makes room for ``galileo`` and ``galileo_rate``
 under the twelve-run limit. The mutant draw changed with the new RTL. Four
-mutants survive, none in a proof of equivalence:
+mutants survive. None is proved equivalent, so each stays listed as a
+weakness of the bench, with the reason we see for it:
 
 * ``acq_result_out.sv:87``, a bit of the decode record's length mask: the
   trace-back already clears the bits past step L-1, so the mask is
   redundant.
 * ``acq_survivor.sv:61``, the registered reset in ``page_ready``: it matters
   only while the core is in reset, when no page arrives.
-* ``acq_symbol_fetch.sv:79``, the load of the word count at a page start:
-  a stale count only adds reads at the end of a page, which no output shows.
+* ``acq_symbol_fetch.sv:79``, the load of the word count at a page start.
+  We have no explanation yet of why no run sees it, since a count that is
+  never loaded should stop the reads of an uninterleaved page.
 * ``acq_wipe.sv:144``, the load of the window's last word: the window
   length is held through the read, so a late load gives the same value.
 
