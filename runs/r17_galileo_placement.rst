@@ -109,8 +109,11 @@ weakness of the bench, with the reason we see for it:
 * ``acq_survivor.sv:61``, the registered reset in ``page_ready``: it matters
   only while the core is in reset, when no page arrives.
 * ``acq_symbol_fetch.sv:79``, the load of the word count at a page start.
-  We have no explanation yet of why no run sees it, since a count that is
-  never loaded should stop the reads of an uninterleaved page.
+  The count then keeps its random power-up value. Reads stop only when the
+  word index reaches it, so a value of at least the page's word count
+  decodes every page, and the extra reads past the page wrap inside the
+  candidate's region, lose to the input's writes and change no output.
+  With the mutant run's random start (seed 1) the value was large enough.
 * ``acq_wipe.sv:144``, the load of the window's last word: the window
   length is held through the read, so a late load gives the same value.
 
