@@ -95,3 +95,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# INTEGRATION VIEWS
+# The committed copies in views/ are the ones handed to chip integration.
+
+[[rebuilt]]
+committed = "views/acq.lef"
+built = "$build/acq.lef"
+
+[[rebuilt]]
+committed = "views/acq_SS.lib"
+built = "$build/acq_SS.lib"
+
+[[rebuilt]]
+committed = "views/acq_TT.lib"
+built = "$build/acq_TT.lib"
+
+[[rebuilt]]
+committed = "views/acq_FF.lib"
+built = "$build/acq_FF.lib"
