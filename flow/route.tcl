@@ -23,13 +23,18 @@ read_constraints free {estimate_parasitics -global_routing}
 set_false_path -setup -from [get_ports scan_en]
 
 # REPAIR ON GLOBAL ROUTES
-repair_design
+# SLEW AND HOLD MARGINS: extraction moved slews up by a few percent and FF hold down by 3 ps from the
+# global-route estimates, and the placement and routing that follow the hold repair took another 6 ps (r20:
+# one scan input at 333 ps against 320 at SS, hold +10.2 ps after repair, +4.4 after the incremental route,
+# +1.1 extracted). Slew and capacitance are repaired with 15% to spare and hold with 20 ps, which leaves about 10 ps of hold at
+# sign-off.
+repair_design -slew_margin 15 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_timing -hold -hold_margin 20 -max_buffer_percent 20
 # Hold buffers land on some paths that were just met, so setup is repaired once more, keeping them.
 repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
 global_route -start_incremental
