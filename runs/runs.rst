@@ -30,6 +30,8 @@ r17    dbf6507  placement         +12.1     0.0       +26.8      --        --   
 r18    8255f9b  grid, IR          --        --        --         --        --     --              ``r18_power_grid.rst``
 r19    2e11291  tree, global      -22.4     --        +11.7      --        --     --              ``r19_gated_leaves.rst``
                 route
+r20    8a9b803  sign-off, fail    +23.6     0.0       +0.8       0         0      13,289 cells,   ``r20_signoff_electrical_four_state.rst``
+                                                                                   7,584 macros
 =====  =======  ================  ========  ========  =========  ========  =====  ==============  =====================================
 
 WNS and TNS are setup at SS in ``func`` and hold the worst hold slack, with
