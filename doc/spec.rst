@@ -371,6 +371,60 @@ interleave so that every pad covers straps of its own net. M7, M6 and M5
 straps connect down to the M2 and M1 rails, and M5 straps cross the macros'
 M4 supply stripes. The strap pitch is kept over the ACS region.
 
+The grid is built by ``flow/pdn.tcl``. Positions are strap centres in um from
+the die's lower left corner (the core starts at 2.16, 2.16), and the pitch is
+from one strap of a net to its next. H runs east-west and V north-south.
+
+=====  ====  ===  ==========  ==========  ===========================  ==============================================
+layer  net   dir  width (um)  pitch (um)  first centre (um)            notes
+=====  ====  ===  ==========  ==========  ===========================  ==============================================
+M1     VSS   H    0.018       0.54        y 2.16                       cell-row rails
+M1     VDD   H    0.018       0.54        y 2.43                       cell-row rails
+M2     VSS   H    0.018       0.54        y 2.16                       on the M1 rails
+M2     VDD   H    0.018       0.54        y 2.43                       on the M1 rails
+M3     both  --   --          --          --                           no straps, landings of the M2-M5 via stacks
+M4     both  H    0.096       0.768       macro y + 0.048 (VSS),       the macros' own supply stripes, joined by the
+                                          macro y + 0.432 (VDD)        macro M5 straps
+M5     VSS   V    0.12        5.4         x 2.46                       core, cut at the macros' 2 um halo
+M5     VDD   V    0.12        5.4         x 2.652                      core, 0.072 from the VSS strap
+M5     VSS   V    0.12        2.7         macro x + 1.0                over each macro
+M5     VDD   V    0.12        2.7         macro x + 1.192              over each macro
+M6     VSS   H    0.288       5.4         y 2.673                      whole core, macros included
+M6     VDD   H    0.288       5.4         y 3.057                      0.096 from the VSS strap
+M7     VSS   V    0.544       10.8        x 4.86                       whole core
+M7     VDD   V    0.544       10.8        x 5.948                      0.544 from the VSS strap
+M8     VSS   H    2.0         12.0        y 3.42, 9.42 and 12.42       three straps of every four, 1 um apart, half
+                                                                       of the layer
+M8     VDD   H    2.0         12.0        y 6.42                       one strap of every four, a sixth of the layer
+M9     VDD   V    3.6         10.0        x 7.5 (pad centre - 7.5      two whole straps under every pad, 36% of the
+                                          and + 2.5)                   layer
+M9     VSS   V    3.6         10.0        x 12.5 (pad centre - 2.5     two whole straps under every pad, 36% of the
+                                          and + 7.5)                   layer, 1.4 um from the VDD straps
+=====  ====  ===  ==========  ==========  ===========================  ==============================================
+
+Vias join M1-M2, M2 to M5 in stacks, M5-M6, M6-M7 (cut pitch 0.078 um),
+M7-M8 and M8-M9 (cut pitch 0.114 um) in the core, and M4-M5 and M5-M6 over
+the macros. The VSS bumps are one fewer than the VDD bumps and none sits at a
+corner, so M8 gives VSS three straps of every four. The corner macros draw
+their ground current from bumps 60 um away.
+
+M8 and M9 were sized from the measured current maps (runs, r18). Sign-off's
+static IR check at the workload's power, fed at the bump pads only:
+
+====================  ======================  ======================  ======================
+run                   power                   VDD                     VSS
+====================  ======================  ======================  ======================
+r16 (old grid)        113.1 mW                1.96%                   2.68%, at
+                                                                      ``u_corr_bank[2]``
+r20                   115.4 mW                1.65%, 11.6 mV at       1.79%, 12.5 mV at
+                                              ``u_fft_bank[1]``       ``clk_macro_8``
+====================  ======================  ======================  ======================
+
+The bar is 2.4% at the workload's power (3% at 1.25 times it), and we aim at
+2.15% to leave room for later changes. The grid-only check (``make
+ir_grid``, at 1.25 times sign-off's power of r16) reads VDD 2.13% and VSS
+1.95% against 3% (runs, r18).
+
 Budgets
 -------
 
@@ -394,7 +448,8 @@ Static drop scales with current, so the check at the workload's own power uses
 3% / 1.25 = 2.4%. The plan expects about 20 mW of logic and 41 mW of macros at
 the typical corner (3.5 mW for each 256x64 macro and 3 mW for each 128x64).
 
-Measured on the final netlist over the workload (runs, r16): 113.1 mW, of
-which 36.3 mW of logic and 76.8 mW of macros, and a static drop of 1.96% on
-VDD and 2.68% on VSS, the latter at the top-left macro, about 60 um from the
-nearest VSS bump.
+Measured on the final netlist over the workload (runs, r20): 115.4 mW, of
+which 38.7 mW of logic and 76.8 mW of macros. Sign-off adds 3.5 and 3 mW to
+each macro's own Liberty power, so its IR check runs at about 115 mW where
+the specification's sum is about 80 mW, and the grid is sized for that
+margin (Power grid).
