@@ -638,7 +638,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 63.072 239.76 63.096 ;
+        RECT  239.676 57.6 239.76 57.624 ;
     END
   END res_data[0]
   PIN res_data[10]
@@ -646,7 +646,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 65.856 239.76 65.88 ;
+        RECT  239.676 59.136 239.76 59.16 ;
     END
   END res_data[10]
   PIN res_data[11]
@@ -654,7 +654,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 68.064 239.76 68.088 ;
+        RECT  239.676 61.152 239.76 61.176 ;
     END
   END res_data[11]
   PIN res_data[12]
@@ -662,7 +662,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 67.968 239.76 67.992 ;
+        RECT  239.676 61.248 239.76 61.272 ;
     END
   END res_data[12]
   PIN res_data[13]
@@ -670,7 +670,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 67.296 239.76 67.32 ;
+        RECT  239.676 60 239.76 60.024 ;
     END
   END res_data[13]
   PIN res_data[14]
@@ -678,7 +678,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 66.048 239.76 66.072 ;
+        RECT  239.676 58.272 239.76 58.296 ;
     END
   END res_data[14]
   PIN res_data[15]
@@ -686,7 +686,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 67.2 239.76 67.224 ;
+        RECT  239.676 60.768 239.76 60.792 ;
     END
   END res_data[15]
   PIN res_data[16]
@@ -694,7 +694,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 62.88 239.76 62.904 ;
+        RECT  239.676 56.256 239.76 56.28 ;
     END
   END res_data[16]
   PIN res_data[17]
@@ -702,7 +702,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 62.976 239.76 63 ;
+        RECT  239.676 55.968 239.76 55.992 ;
     END
   END res_data[17]
   PIN res_data[18]
@@ -710,7 +710,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 63.936 239.76 63.96 ;
+        RECT  239.676 56.544 239.76 56.568 ;
     END
   END res_data[18]
   PIN res_data[19]
@@ -718,7 +718,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 65.76 239.76 65.784 ;
+        RECT  239.676 58.752 239.76 58.776 ;
     END
   END res_data[19]
   PIN res_data[1]
@@ -726,7 +726,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 65.472 239.76 65.496 ;
+        RECT  239.676 60.096 239.76 60.12 ;
     END
   END res_data[1]
   PIN res_data[20]
@@ -734,7 +734,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 66.144 239.76 66.168 ;
+        RECT  239.676 59.712 239.76 59.736 ;
     END
   END res_data[20]
   PIN res_data[21]
@@ -742,7 +742,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 67.104 239.76 67.128 ;
+        RECT  239.676 60.672 239.76 60.696 ;
     END
   END res_data[21]
   PIN res_data[22]
@@ -750,7 +750,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 65.952 239.76 65.976 ;
+        RECT  239.676 59.232 239.76 59.256 ;
     END
   END res_data[22]
   PIN res_data[23]
@@ -758,7 +758,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 66.72 239.76 66.744 ;
+        RECT  239.676 60.48 239.76 60.504 ;
     END
   END res_data[23]
   PIN res_data[24]
@@ -766,7 +766,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 65.088 239.76 65.112 ;
+        RECT  239.676 57.504 239.76 57.528 ;
     END
   END res_data[24]
   PIN res_data[25]
@@ -774,7 +774,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 67.008 239.76 67.032 ;
+        RECT  239.676 60.864 239.76 60.888 ;
     END
   END res_data[25]
   PIN res_data[26]
@@ -782,7 +782,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 67.488 239.76 67.512 ;
+        RECT  239.676 60.96 239.76 60.984 ;
     END
   END res_data[26]
   PIN res_data[27]
@@ -790,7 +790,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 64.704 239.76 64.728 ;
+        RECT  239.676 58.368 239.76 58.392 ;
     END
   END res_data[27]
   PIN res_data[28]
@@ -798,7 +798,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 63.168 239.76 63.192 ;
+        RECT  239.676 55.68 239.76 55.704 ;
     END
   END res_data[28]
   PIN res_data[29]
@@ -806,7 +806,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 62.784 239.76 62.808 ;
+        RECT  239.676 56.352 239.76 56.376 ;
     END
   END res_data[29]
   PIN res_data[2]
@@ -814,7 +814,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 67.392 239.76 67.416 ;
+        RECT  239.676 60.576 239.76 60.6 ;
     END
   END res_data[2]
   PIN res_data[30]
@@ -822,7 +822,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 62.592 239.76 62.616 ;
+        RECT  239.676 55.584 239.76 55.608 ;
     END
   END res_data[30]
   PIN res_data[31]
@@ -830,7 +830,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 68.16 239.76 68.184 ;
+        RECT  239.676 61.824 239.76 61.848 ;
     END
   END res_data[31]
   PIN res_data[32]
@@ -838,7 +838,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 69.024 239.76 69.048 ;
+        RECT  239.676 62.88 239.76 62.904 ;
     END
   END res_data[32]
   PIN res_data[33]
@@ -846,7 +846,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 71.136 239.76 71.16 ;
+        RECT  239.676 65.184 239.76 65.208 ;
     END
   END res_data[33]
   PIN res_data[34]
@@ -854,7 +854,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 68.352 239.76 68.376 ;
+        RECT  239.676 62.688 239.76 62.712 ;
     END
   END res_data[34]
   PIN res_data[35]
@@ -862,7 +862,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 65.376 239.76 65.4 ;
+        RECT  239.676 57.408 239.76 57.432 ;
     END
   END res_data[35]
   PIN res_data[36]
@@ -870,7 +870,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 68.256 239.76 68.28 ;
+        RECT  239.676 62.976 239.76 63 ;
     END
   END res_data[36]
   PIN res_data[37]
@@ -878,7 +878,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 68.448 239.76 68.472 ;
+        RECT  239.676 61.728 239.76 61.752 ;
     END
   END res_data[37]
   PIN res_data[38]
@@ -886,7 +886,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 67.584 239.76 67.608 ;
+        RECT  239.676 61.632 239.76 61.656 ;
     END
   END res_data[38]
   PIN res_data[39]
@@ -894,7 +894,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 64.896 239.76 64.92 ;
+        RECT  239.676 59.424 239.76 59.448 ;
     END
   END res_data[39]
   PIN res_data[3]
@@ -902,7 +902,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 70.752 239.76 70.776 ;
+        RECT  239.676 64.32 239.76 64.344 ;
     END
   END res_data[3]
   PIN res_data[40]
@@ -910,7 +910,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 70.272 239.76 70.296 ;
+        RECT  239.676 65.76 239.76 65.784 ;
     END
   END res_data[40]
   PIN res_data[41]
@@ -918,7 +918,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 69.12 239.76 69.144 ;
+        RECT  239.676 64.896 239.76 64.92 ;
     END
   END res_data[41]
   PIN res_data[42]
@@ -926,7 +926,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 69.6 239.76 69.624 ;
+        RECT  239.676 64.8 239.76 64.824 ;
     END
   END res_data[42]
   PIN res_data[43]
@@ -934,7 +934,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 71.328 239.76 71.352 ;
+        RECT  239.676 66.624 239.76 66.648 ;
     END
   END res_data[43]
   PIN res_data[44]
@@ -942,7 +942,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 69.984 239.76 70.008 ;
+        RECT  239.676 64.608 239.76 64.632 ;
     END
   END res_data[44]
   PIN res_data[45]
@@ -950,7 +950,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 71.616 239.76 71.64 ;
+        RECT  239.676 66.816 239.76 66.84 ;
     END
   END res_data[45]
   PIN res_data[46]
@@ -958,7 +958,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 70.368 239.76 70.392 ;
+        RECT  239.676 67.968 239.76 67.992 ;
     END
   END res_data[46]
   PIN res_data[47]
@@ -966,7 +966,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 68.928 239.76 68.952 ;
+        RECT  239.676 62.784 239.76 62.808 ;
     END
   END res_data[47]
   PIN res_data[48]
@@ -974,7 +974,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 69.888 239.76 69.912 ;
+        RECT  239.676 64.704 239.76 64.728 ;
     END
   END res_data[48]
   PIN res_data[49]
@@ -982,7 +982,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 70.464 239.76 70.488 ;
+        RECT  239.676 64.512 239.76 64.536 ;
     END
   END res_data[49]
   PIN res_data[4]
@@ -990,7 +990,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 64.416 239.76 64.44 ;
+        RECT  239.676 56.928 239.76 56.952 ;
     END
   END res_data[4]
   PIN res_data[50]
@@ -998,7 +998,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 71.424 239.76 71.448 ;
+        RECT  239.676 67.2 239.76 67.224 ;
     END
   END res_data[50]
   PIN res_data[51]
@@ -1006,7 +1006,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 71.232 239.76 71.256 ;
+        RECT  239.676 68.16 239.76 68.184 ;
     END
   END res_data[51]
   PIN res_data[52]
@@ -1014,7 +1014,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 71.52 239.76 71.544 ;
+        RECT  239.676 67.392 239.76 67.416 ;
     END
   END res_data[52]
   PIN res_data[53]
@@ -1022,7 +1022,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 72.48 239.76 72.504 ;
+        RECT  239.676 65.472 239.76 65.496 ;
     END
   END res_data[53]
   PIN res_data[54]
@@ -1030,7 +1030,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 72.576 239.76 72.6 ;
+        RECT  239.676 66.144 239.76 66.168 ;
     END
   END res_data[54]
   PIN res_data[55]
@@ -1038,7 +1038,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 70.656 239.76 70.68 ;
+        RECT  239.676 63.84 239.76 63.864 ;
     END
   END res_data[55]
   PIN res_data[56]
@@ -1046,7 +1046,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 72.672 239.76 72.696 ;
+        RECT  239.676 66.24 239.76 66.264 ;
     END
   END res_data[56]
   PIN res_data[57]
@@ -1054,7 +1054,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 71.712 239.76 71.736 ;
+        RECT  239.676 65.568 239.76 65.592 ;
     END
   END res_data[57]
   PIN res_data[58]
@@ -1062,7 +1062,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 71.808 239.76 71.832 ;
+        RECT  239.676 65.376 239.76 65.4 ;
     END
   END res_data[58]
   PIN res_data[59]
@@ -1070,7 +1070,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 69.408 239.76 69.432 ;
+        RECT  239.676 63.36 239.76 63.384 ;
     END
   END res_data[59]
   PIN res_data[5]
@@ -1078,7 +1078,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 64.512 239.76 64.536 ;
+        RECT  239.676 56.64 239.76 56.664 ;
     END
   END res_data[5]
   PIN res_data[60]
@@ -1086,7 +1086,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 69.504 239.76 69.528 ;
+        RECT  239.676 64.416 239.76 64.44 ;
     END
   END res_data[60]
   PIN res_data[61]
@@ -1094,7 +1094,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 70.176 239.76 70.2 ;
+        RECT  239.676 63.744 239.76 63.768 ;
     END
   END res_data[61]
   PIN res_data[62]
@@ -1102,7 +1102,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 69.312 239.76 69.336 ;
+        RECT  239.676 63.072 239.76 63.096 ;
     END
   END res_data[62]
   PIN res_data[63]
@@ -1110,7 +1110,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 68.544 239.76 68.568 ;
+        RECT  239.676 61.92 239.76 61.944 ;
     END
   END res_data[63]
   PIN res_data[6]
@@ -1118,7 +1118,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 64.32 239.76 64.344 ;
+        RECT  239.676 57.792 239.76 57.816 ;
     END
   END res_data[6]
   PIN res_data[7]
@@ -1126,7 +1126,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 63.84 239.76 63.864 ;
+        RECT  239.676 58.56 239.76 58.584 ;
     END
   END res_data[7]
   PIN res_data[8]
@@ -1134,7 +1134,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 63.456 239.76 63.48 ;
+        RECT  239.676 56.448 239.76 56.472 ;
     END
   END res_data[8]
   PIN res_data[9]
@@ -1142,7 +1142,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 64.8 239.76 64.824 ;
+        RECT  239.676 58.656 239.76 58.68 ;
     END
   END res_data[9]
   PIN res_first
@@ -1150,7 +1150,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 62.688 239.76 62.712 ;
+        RECT  239.676 57.024 239.76 57.048 ;
     END
   END res_first
   PIN res_last
@@ -1158,7 +1158,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 64.224 239.76 64.248 ;
+        RECT  239.676 57.216 239.76 57.24 ;
     END
   END res_last
   PIN res_ready
@@ -1166,7 +1166,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 64.128 239.76 64.152 ;
+        RECT  239.676 58.08 239.76 58.104 ;
     END
   END res_ready
   PIN res_valid
@@ -1174,7 +1174,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 64.032 239.76 64.056 ;
+        RECT  239.676 57.984 239.76 58.008 ;
     END
   END res_valid
   PIN rst_n
@@ -1326,7 +1326,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  27.36 0 27.384 0.084 ;
+        RECT  25.344 0 25.368 0.084 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -1334,7 +1334,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  28.8 0 28.824 0.084 ;
+        RECT  24.576 0 24.6 0.084 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -1342,7 +1342,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  28.704 0 28.728 0.084 ;
+        RECT  25.248 0 25.272 0.084 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -1350,7 +1350,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  28.608 0 28.632 0.084 ;
+        RECT  25.152 0 25.176 0.084 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -1358,7 +1358,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  28.512 0 28.536 0.084 ;
+        RECT  24.384 0 24.408 0.084 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1366,7 +1366,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  28.416 0 28.44 0.084 ;
+        RECT  24.288 0 24.312 0.084 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -1374,7 +1374,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  28.32 0 28.344 0.084 ;
+        RECT  24.48 0 24.504 0.084 ;
     END
   END scan_out[15]
   PIN scan_out[1]
@@ -1382,7 +1382,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  28.224 0 28.248 0.084 ;
+        RECT  24.672 0 24.696 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1390,7 +1390,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  28.128 0 28.152 0.084 ;
+        RECT  24.096 0 24.12 0.084 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1398,7 +1398,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  28.032 0 28.056 0.084 ;
+        RECT  24 0 24.024 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1406,7 +1406,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  27.936 0 27.96 0.084 ;
+        RECT  23.904 0 23.928 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1414,7 +1414,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  27.84 0 27.864 0.084 ;
+        RECT  24.768 0 24.792 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1422,7 +1422,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  27.744 0 27.768 0.084 ;
+        RECT  24.192 0 24.216 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1430,7 +1430,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  27.648 0 27.672 0.084 ;
+        RECT  24.864 0 24.888 0.084 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -1438,7 +1438,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  27.552 0 27.576 0.084 ;
+        RECT  25.056 0 25.08 0.084 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -1446,7 +1446,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  27.456 0 27.48 0.084 ;
+        RECT  24.96 0 24.984 0.084 ;
     END
   END scan_out[9]
   PIN sum_data[0]
@@ -1454,7 +1454,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.808 0.084 59.832 ;
+        RECT  0 64.512 0.084 64.536 ;
     END
   END sum_data[0]
   PIN sum_data[10]
@@ -1462,7 +1462,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.656 0.084 46.68 ;
+        RECT  0 55.008 0.084 55.032 ;
     END
   END sum_data[10]
   PIN sum_data[11]
@@ -1470,7 +1470,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.176 0.084 46.2 ;
+        RECT  0 55.2 0.084 55.224 ;
     END
   END sum_data[11]
   PIN sum_data[12]
@@ -1478,7 +1478,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 47.136 0.084 47.16 ;
+        RECT  0 56.064 0.084 56.088 ;
     END
   END sum_data[12]
   PIN sum_data[13]
@@ -1486,7 +1486,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.112 0.084 50.136 ;
+        RECT  0 55.488 0.084 55.512 ;
     END
   END sum_data[13]
   PIN sum_data[14]
@@ -1494,7 +1494,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.728 0.084 49.752 ;
+        RECT  0 48.384 0.084 48.408 ;
     END
   END sum_data[14]
   PIN sum_data[15]
@@ -1502,7 +1502,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.072 0.084 51.096 ;
+        RECT  0 48.768 0.084 48.792 ;
     END
   END sum_data[15]
   PIN sum_data[16]
@@ -1510,7 +1510,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.688 0.084 50.712 ;
+        RECT  0 47.616 0.084 47.64 ;
     END
   END sum_data[16]
   PIN sum_data[17]
@@ -1518,7 +1518,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 52.032 0.084 52.056 ;
+        RECT  0 48.576 0.084 48.6 ;
     END
   END sum_data[17]
   PIN sum_data[18]
@@ -1526,7 +1526,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.824 0.084 49.848 ;
+        RECT  0 47.904 0.084 47.928 ;
     END
   END sum_data[18]
   PIN sum_data[19]
@@ -1534,7 +1534,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.36 0.084 51.384 ;
+        RECT  0 47.232 0.084 47.256 ;
     END
   END sum_data[19]
   PIN sum_data[1]
@@ -1542,7 +1542,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.728 0.084 61.752 ;
+        RECT  0 65.568 0.084 65.592 ;
     END
   END sum_data[1]
   PIN sum_data[20]
@@ -1550,7 +1550,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 52.128 0.084 52.152 ;
+        RECT  0 47.52 0.084 47.544 ;
     END
   END sum_data[20]
   PIN sum_data[21]
@@ -1558,7 +1558,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.016 0.084 50.04 ;
+        RECT  0 47.328 0.084 47.352 ;
     END
   END sum_data[21]
   PIN sum_data[22]
@@ -1566,7 +1566,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.936 0.084 51.96 ;
+        RECT  0 54.048 0.084 54.072 ;
     END
   END sum_data[22]
   PIN sum_data[23]
@@ -1574,7 +1574,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.552 0.084 51.576 ;
+        RECT  0 50.208 0.084 50.232 ;
     END
   END sum_data[23]
   PIN sum_data[24]
@@ -1582,7 +1582,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.648 0.084 51.672 ;
+        RECT  0 53.472 0.084 53.496 ;
     END
   END sum_data[24]
   PIN sum_data[25]
@@ -1590,7 +1590,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.84 0.084 51.864 ;
+        RECT  0 51.936 0.084 51.96 ;
     END
   END sum_data[25]
   PIN sum_data[26]
@@ -1598,7 +1598,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.456 0.084 51.48 ;
+        RECT  0 53.856 0.084 53.88 ;
     END
   END sum_data[26]
   PIN sum_data[27]
@@ -1606,7 +1606,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 52.224 0.084 52.248 ;
+        RECT  0 51.072 0.084 51.096 ;
     END
   END sum_data[27]
   PIN sum_data[28]
@@ -1614,7 +1614,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 52.992 0.084 53.016 ;
+        RECT  0 50.496 0.084 50.52 ;
     END
   END sum_data[28]
   PIN sum_data[29]
@@ -1622,7 +1622,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 52.896 0.084 52.92 ;
+        RECT  0 53.664 0.084 53.688 ;
     END
   END sum_data[29]
   PIN sum_data[2]
@@ -1630,7 +1630,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.424 0.084 59.448 ;
+        RECT  0 65.472 0.084 65.496 ;
     END
   END sum_data[2]
   PIN sum_data[30]
@@ -1638,7 +1638,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 53.376 0.084 53.4 ;
+        RECT  0 50.4 0.084 50.424 ;
     END
   END sum_data[30]
   PIN sum_data[31]
@@ -1646,7 +1646,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 52.512 0.084 52.536 ;
+        RECT  0 51.456 0.084 51.48 ;
     END
   END sum_data[31]
   PIN sum_data[32]
@@ -1654,7 +1654,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 53.088 0.084 53.112 ;
+        RECT  0 52.608 0.084 52.632 ;
     END
   END sum_data[32]
   PIN sum_data[33]
@@ -1662,7 +1662,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 54.24 0.084 54.264 ;
+        RECT  0 53.76 0.084 53.784 ;
     END
   END sum_data[33]
   PIN sum_data[34]
@@ -1670,7 +1670,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 53.472 0.084 53.496 ;
+        RECT  0 53.568 0.084 53.592 ;
     END
   END sum_data[34]
   PIN sum_data[35]
@@ -1678,7 +1678,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 53.952 0.084 53.976 ;
+        RECT  0 52.896 0.084 52.92 ;
     END
   END sum_data[35]
   PIN sum_data[36]
@@ -1686,7 +1686,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 53.664 0.084 53.688 ;
+        RECT  0 50.784 0.084 50.808 ;
     END
   END sum_data[36]
   PIN sum_data[37]
@@ -1694,7 +1694,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 54.432 0.084 54.456 ;
+        RECT  0 50.688 0.084 50.712 ;
     END
   END sum_data[37]
   PIN sum_data[38]
@@ -1702,7 +1702,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 54.816 0.084 54.84 ;
+        RECT  0 51.168 0.084 51.192 ;
     END
   END sum_data[38]
   PIN sum_data[39]
@@ -1710,7 +1710,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 54.912 0.084 54.936 ;
+        RECT  0 51.36 0.084 51.384 ;
     END
   END sum_data[39]
   PIN sum_data[3]
@@ -1718,7 +1718,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.592 0.084 50.616 ;
+        RECT  0 64.032 0.084 64.056 ;
     END
   END sum_data[3]
   PIN sum_data[40]
@@ -1726,7 +1726,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.2 0.084 55.224 ;
+        RECT  0 52.224 0.084 52.248 ;
     END
   END sum_data[40]
   PIN sum_data[41]
@@ -1734,7 +1734,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.104 0.084 55.128 ;
+        RECT  0 52.128 0.084 52.152 ;
     END
   END sum_data[41]
   PIN sum_data[42]
@@ -1742,7 +1742,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 53.568 0.084 53.592 ;
+        RECT  0 53.376 0.084 53.4 ;
     END
   END sum_data[42]
   PIN sum_data[43]
@@ -1750,7 +1750,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.296 0.084 55.32 ;
+        RECT  0 61.056 0.084 61.08 ;
     END
   END sum_data[43]
   PIN sum_data[44]
@@ -1758,7 +1758,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.872 0.084 55.896 ;
+        RECT  0 61.824 0.084 61.848 ;
     END
   END sum_data[44]
   PIN sum_data[45]
@@ -1766,7 +1766,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.584 0.084 55.608 ;
+        RECT  0 62.88 0.084 62.904 ;
     END
   END sum_data[45]
   PIN sum_data[46]
@@ -1774,7 +1774,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.064 0.084 56.088 ;
+        RECT  0 62.304 0.084 62.328 ;
     END
   END sum_data[46]
   PIN sum_data[47]
@@ -1782,7 +1782,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.68 0.084 55.704 ;
+        RECT  0 63.36 0.084 63.384 ;
     END
   END sum_data[47]
   PIN sum_data[48]
@@ -1790,7 +1790,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.488 0.084 55.512 ;
+        RECT  0 62.976 0.084 63 ;
     END
   END sum_data[48]
   PIN sum_data[49]
@@ -1798,7 +1798,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.776 0.084 55.8 ;
+        RECT  0 63.072 0.084 63.096 ;
     END
   END sum_data[49]
   PIN sum_data[4]
@@ -1806,7 +1806,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.92 0.084 49.944 ;
+        RECT  0 59.904 0.084 59.928 ;
     END
   END sum_data[4]
   PIN sum_data[50]
@@ -1814,7 +1814,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.968 0.084 55.992 ;
+        RECT  0 61.632 0.084 61.656 ;
     END
   END sum_data[50]
   PIN sum_data[51]
@@ -1822,7 +1822,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.392 0.084 55.416 ;
+        RECT  0 62.592 0.084 62.616 ;
     END
   END sum_data[51]
   PIN sum_data[52]
@@ -1830,7 +1830,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.008 0.084 55.032 ;
+        RECT  0 61.728 0.084 61.752 ;
     END
   END sum_data[52]
   PIN sum_data[53]
@@ -1838,7 +1838,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.056 0.084 49.08 ;
+        RECT  0 59.616 0.084 59.64 ;
     END
   END sum_data[53]
   PIN sum_data[54]
@@ -1846,7 +1846,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 48.192 0.084 48.216 ;
+        RECT  0 55.968 0.084 55.992 ;
     END
   END sum_data[54]
   PIN sum_data[55]
@@ -1854,7 +1854,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 47.808 0.084 47.832 ;
+        RECT  0 58.752 0.084 58.776 ;
     END
   END sum_data[55]
   PIN sum_data[56]
@@ -1862,7 +1862,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.536 0.084 49.56 ;
+        RECT  0 55.104 0.084 55.128 ;
     END
   END sum_data[56]
   PIN sum_data[57]
@@ -1870,7 +1870,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 48.96 0.084 48.984 ;
+        RECT  0 55.392 0.084 55.416 ;
     END
   END sum_data[57]
   PIN sum_data[58]
@@ -1878,7 +1878,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 47.04 0.084 47.064 ;
+        RECT  0 55.584 0.084 55.608 ;
     END
   END sum_data[58]
   PIN sum_data[59]
@@ -1886,7 +1886,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.944 0.084 46.968 ;
+        RECT  0 55.776 0.084 55.8 ;
     END
   END sum_data[59]
   PIN sum_data[5]
@@ -1894,7 +1894,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.272 0.084 46.296 ;
+        RECT  0 60.672 0.084 60.696 ;
     END
   END sum_data[5]
   PIN sum_data[60]
@@ -1902,7 +1902,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.848 0.084 46.872 ;
+        RECT  0 55.296 0.084 55.32 ;
     END
   END sum_data[60]
   PIN sum_data[61]
@@ -1910,7 +1910,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 47.616 0.084 47.64 ;
+        RECT  0 55.68 0.084 55.704 ;
     END
   END sum_data[61]
   PIN sum_data[62]
@@ -1918,7 +1918,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.632 0.084 49.656 ;
+        RECT  0 55.872 0.084 55.896 ;
     END
   END sum_data[62]
   PIN sum_data[63]
@@ -1926,7 +1926,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 62.976 0.084 63 ;
+        RECT  0 64.224 0.084 64.248 ;
     END
   END sum_data[63]
   PIN sum_data[6]
@@ -1934,7 +1934,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.368 0.084 46.392 ;
+        RECT  0 59.712 0.084 59.736 ;
     END
   END sum_data[6]
   PIN sum_data[7]
@@ -1942,7 +1942,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.464 0.084 46.488 ;
+        RECT  0 60.48 0.084 60.504 ;
     END
   END sum_data[7]
   PIN sum_data[8]
@@ -1950,7 +1950,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.56 0.084 46.584 ;
+        RECT  0 58.944 0.084 58.968 ;
     END
   END sum_data[8]
   PIN sum_data[9]
@@ -1958,7 +1958,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.752 0.084 46.776 ;
+        RECT  0 58.848 0.084 58.872 ;
     END
   END sum_data[9]
   PIN sum_ready
@@ -1966,7 +1966,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 63.648 0.084 63.672 ;
+        RECT  0 63.168 0.084 63.192 ;
     END
   END sum_ready
   PIN sum_tag[0]
@@ -1974,7 +1974,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 62.88 0.084 62.904 ;
+        RECT  0 65.088 0.084 65.112 ;
     END
   END sum_tag[0]
   PIN sum_tag[10]
@@ -1982,7 +1982,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.536 0.084 61.56 ;
+        RECT  0 65.28 0.084 65.304 ;
     END
   END sum_tag[10]
   PIN sum_tag[11]
@@ -1990,7 +1990,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.288 0.084 60.312 ;
+        RECT  0 66.048 0.084 66.072 ;
     END
   END sum_tag[11]
   PIN sum_tag[12]
@@ -1998,7 +1998,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.768 0.084 60.792 ;
+        RECT  0 65.376 0.084 65.4 ;
     END
   END sum_tag[12]
   PIN sum_tag[13]
@@ -2006,7 +2006,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.864 0.084 60.888 ;
+        RECT  0 66.624 0.084 66.648 ;
     END
   END sum_tag[13]
   PIN sum_tag[14]
@@ -2014,7 +2014,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.52 0.084 59.544 ;
+        RECT  0 66.432 0.084 66.456 ;
     END
   END sum_tag[14]
   PIN sum_tag[15]
@@ -2022,7 +2022,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 63.072 0.084 63.096 ;
+        RECT  0 64.128 0.084 64.152 ;
     END
   END sum_tag[15]
   PIN sum_tag[1]
@@ -2030,7 +2030,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 71.712 0.084 71.736 ;
+        RECT  0 67.488 0.084 67.512 ;
     END
   END sum_tag[1]
   PIN sum_tag[2]
@@ -2038,7 +2038,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 64.128 0.084 64.152 ;
+        RECT  0 67.296 0.084 67.32 ;
     END
   END sum_tag[2]
   PIN sum_tag[3]
@@ -2046,7 +2046,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72.192 0.084 72.216 ;
+        RECT  0 65.184 0.084 65.208 ;
     END
   END sum_tag[3]
   PIN sum_tag[4]
@@ -2054,7 +2054,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72.48 0.084 72.504 ;
+        RECT  0 66.24 0.084 66.264 ;
     END
   END sum_tag[4]
   PIN sum_tag[5]
@@ -2062,7 +2062,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72.096 0.084 72.12 ;
+        RECT  0 67.392 0.084 67.416 ;
     END
   END sum_tag[5]
   PIN sum_tag[6]
@@ -2070,7 +2070,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 71.424 0.084 71.448 ;
+        RECT  0 67.104 0.084 67.128 ;
     END
   END sum_tag[6]
   PIN sum_tag[7]
@@ -2078,7 +2078,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.584 0.084 67.608 ;
+        RECT  0 66.336 0.084 66.36 ;
     END
   END sum_tag[7]
   PIN sum_tag[8]
@@ -2086,7 +2086,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.672 0.084 60.696 ;
+        RECT  0 66.144 0.084 66.168 ;
     END
   END sum_tag[8]
   PIN sum_tag[9]
@@ -2094,7 +2094,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.632 0.084 61.656 ;
+        RECT  0 66.528 0.084 66.552 ;
     END
   END sum_tag[9]
   PIN sum_valid
@@ -2102,7 +2102,7 @@ MACRO acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 63.552 0.084 63.576 ;
+        RECT  0 63.264 0.084 63.288 ;
     END
   END sum_valid
   PIN VDD
