@@ -32,6 +32,8 @@ r19    2e11291  tree, global      -22.4     --        +11.7      --        --   
                 route
 r20    8a9b803  sign-off, fail    +23.6     0.0       +0.8       0         0      13,289 cells,   ``r20_signoff_electrical_four_state.rst``
                                                                                    7,584 macros
+r21    d0dc7b1  sign-off, fail    +19.0     0.0       +4.1       0         0      13,762 cells,   ``r21_signoff.rst``
+                                                                                   7,584 macros
 =====  =======  ================  ========  ========  =========  ========  =====  ==============  =====================================
 
 WNS and TNS are setup at SS in ``func`` and hold the worst hold slack, with
