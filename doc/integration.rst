@@ -6,37 +6,37 @@ GDS, a LEF abstract, a Liberty timing model per corner, the netlist, the
 extracted parasitics per corner and the SDC of each mode. These notes are for
 an integrator who has only those views.
 
-Every measured figure names the run it comes from. They are all r16 (commit
-55f87f6) for now, gathered in the first table so that they can be renewed
-from the run of record in one place; the rest of the text refers to them.
+Every measured figure names the run it comes from. The run of record is r21
+(commit d0dc7b1), whose views are the committed ones in ``views/``; its
+figures are gathered in the first table. The conventions of the models were
+measured on r16's views, which the text names.
 
-Figures (r16)
+Figures (r21)
 -------------
 
 =======================================  ==============================================================
-figure                                   r16
+figure                                   r21
 =======================================  ==============================================================
 outline                                  239.76 x 159.84 um
-``clk`` insertion, SS                    254.1 to 314.8 ps late, 216.8 to 271.6 ps early; skew 60.7 ps
-``clk`` insertion, TT                    201.3 to 248.1 ps late, 173.2 to 214.9 ps early; skew 46.9 ps
-``clk`` insertion, FF                    171.5 to 212.7 ps late, 148.9 to 184.8 ps early; skew 41.2 ps
-``clk`` insertion in the models          SS 214.5 to 283.3 ps, TT 173.3 to 225.5 ps, FF 150.2 to 194.9 ps
-``reg_clk`` insertion in the models      SS 39.2 to 45.2 ps, TT 30.9 to 36.0 ps, FF 26.7 to 31.4 ps
-static IR drop at the workload's power   VDD 1.96%, VSS 2.68% (18.8 mV), against 2.4%
-sign-off                                 OPEN: 26 checks pass; ``clocks`` (slew) and ``ir`` (VSS) open
+``clk`` insertion, SS                    231.3 to 297.3 ps late, 196.5 to 254.4 ps early; skew 66.0 ps
+``clk`` insertion, TT                    182.5 to 235.3 ps late, 156.1 to 201.9 ps early; skew 52.8 ps
+``clk`` insertion, FF                    156.1 to 205.0 ps late, 134.7 to 175.8 ps early; skew 48.9 ps
+``clk`` insertion in the models          {MODEL_CLK}
+``reg_clk`` insertion in the models      {MODEL_REG}
+static IR drop at the workload's power   VDD 2.48% (17.4 mV), VSS 1.80%, against 2.4%
+sign-off                                 FAIL: 27 checks pass; ``clocks`` (slew) and ``ir`` (VDD) fail
 views against the routed design          see Views, Results
 =======================================  ==============================================================
 
-The insertion figures are those of ``scripts/clock_tree.tcl`` on the r16
-database with each corner's SPEF: the rising ``clk`` edge at all 9,994 flip-flop
-and macro clock pins (14 of them macro pins), with the SDC's 5% derates and its
-``BUFx2`` driver on the ``clk`` port, as sign-off times the block; skew is the
-spread of the late arrivals. The model figures are the same pins without
-derates and with an ideal edge at the port, which is what the Liberty models
-state (``min_clock_tree_path`` and ``max_clock_tree_path``), measured by
-``scripts/check_views_timing.tcl``. The latest sink at every corner is the clock
-pin of the SRAM ``u_corr_bank[1]``, whose view is typical only, so the upper
-figures are estimates.
+The insertion figures are those of ``scripts/clock_tree.tcl`` on the r21
+database with each corner's SPEF: the rising ``clk`` edge at all 10,868
+flip-flop and macro clock pins (14 of them macro pins), with the SDC's 5%
+derates and its ``BUFx2`` driver on the ``clk`` port, as sign-off times the
+block; skew is the spread of the late arrivals. The model figures are the same
+pins without derates and with an ideal edge at the port, which is what the
+Liberty models state (``min_clock_tree_path`` and ``max_clock_tree_path``),
+measured by ``scripts/check_views_timing.tcl``. Figures that rest on the SRAM
+views are estimates, since those views are typical only.
 
 Outline and pins
 ----------------
@@ -50,20 +50,19 @@ the south edge. East and west pins are on M4, north and south pins on M5, each
 
 The table below is generated from the final DEF by ``python3
 scripts/pin_table.py build/acq/6_final.def`` (``--full`` lists every bit) and
-pasted here; renew it with the run of record. Bus bits are not placed in bit
+pasted here from the run of record. Bus bits are not placed in bit
 order, so a bus's row gives the first and the last bit; the LEF has every pin.
 
-Die 239.760 x 159.840 um, r16. Pin centres in um from the lower left corner
-(bit 0 to the top bit for a bus).
+Die 239.760 x 159.840 um, r21. Pin centres in um from the lower left corner (bit 0 to the top bit for a bus).
 
 ===================  ======  =====  =====  ====  ========================================  ======
 pin                  dir     edge   layer  bits  centre                                    pitch
 ===================  ======  =====  =====  ====  ========================================  ======
-``res_data[63:0]``   output  east   M4     64    (239.718, 70.284) to (239.718, 66.540)    uneven
-``res_first``        output  east   M4     1     (239.718, 66.924)
-``res_last``         output  east   M4     1     (239.718, 68.556)
-``res_ready``        input   east   M4     1     (239.718, 68.844)
-``res_valid``        output  east   M4     1     (239.718, 68.940)
+``res_data[63:0]``   output  east   M4     64    (239.718, 57.612) to (239.718, 61.932)    uneven
+``res_first``        output  east   M4     1     (239.718, 57.036)
+``res_last``         output  east   M4     1     (239.718, 57.228)
+``res_ready``        input   east   M4     1     (239.718, 58.092)
+``res_valid``        output  east   M4     1     (239.718, 57.996)
 ``cfg_ack``          output  north  M5     1     (120.300, 159.798)
 ``cfg_addr[7:0]``    input   north  M5     8     (112.908, 159.798) to (113.580, 159.798)  0.096
 ``cfg_rdata[31:0]``  output  north  M5     32    (113.676, 159.798) to (115.980, 159.798)  uneven
@@ -76,12 +75,19 @@ pin                  dir     edge   layer  bits  centre                         
 ``rst_n``            input   north  M5     1     (120.204, 159.798)
 ``scan_en``          input   south  M5     1     (20.940, 0.042)
 ``scan_in[15:0]``    input   south  M5     16    (21.036, 0.042) to (21.612, 0.042)        uneven
-``scan_out[15:0]``   output  south  M5     16    (90.444, 0.042) to (89.868, 0.042)        uneven
-``sum_data[63:0]``   input   west   M4     64    (0.042, 89.388) to (0.042, 94.284)        uneven
-``sum_ready``        output  west   M4     1     (0.042, 92.940)
-``sum_tag[15:0]``    input   west   M4     16    (0.042, 94.764) to (0.042, 93.612)        uneven
-``sum_valid``        input   west   M4     1     (0.042, 93.036)
+``scan_out[15:0]``   output  south  M5     16    (25.356, 0.042) to (24.492, 0.042)        uneven
+``sum_data[63:0]``   input   west   M4     64    (0.042, 64.524) to (0.042, 64.236)        uneven
+``sum_ready``        output  west   M4     1     (0.042, 63.180)
+``sum_tag[15:0]``    input   west   M4     16    (0.042, 65.100) to (0.042, 64.140)        uneven
+``sum_valid``        input   west   M4     1     (0.042, 63.276)
 ===================  ======  =====  =====  ====  ========================================  ======
+
+======  =====  =====  ======================================================================================================================
+supply  layer  ports  centre of each port's shapes
+======  =====  =====  ======================================================================================================================
+VDD     M9     8      (222.5, 125.0), (222.5, 25.0), (172.5, 75.0), (122.5, 125.0), (122.5, 25.0), (72.5, 75.0), (22.5, 125.0), (22.5, 25.0)
+VSS     M9     7      (227.5, 75.0), (177.5, 125.0), (177.5, 25.0), (127.5, 75.0), (77.5, 125.0), (77.5, 25.0), (27.5, 75.0)
+======  =====  =====  ======================================================================================================================
 
 Signals route on M1 to M7 inside the block and M8 and M9 carry its power
 grid. The LEF obstructs every layer from M1 to M9 over the whole outline (the
@@ -106,20 +112,21 @@ VSS     (75, 25), (175, 25), (25, 75), (125, 75), (225, 75), (75, 125),
 
 Each bump lands on a 20 um square pad over the block's own M9 straps of its
 net. In the LEF and DEF each bump is one port of the VDD or VSS pin, on M9
-only: the strap segments of its net under the pad. In r16 these are two
-segments of 3.6 x 20 um (a VDD port at bump (x, y) spans x - 7.8 to x - 4.2
-and x + 2.8 to x + 6.4 in x, a VSS port x - 3.2 to x + 0.4 and x + 7.4 to
-x + 11; all y - 10 to y + 10); ``scripts/pin_table.py`` prints them for any run.
+only: the strap segments of its net under the pad, two of 3.6 x 20 um (a VDD
+port at bump (x, y) spans x - 9.3 to x - 5.7 and x + 0.7 to x + 4.3 in x, a
+VSS port x - 4.3 to x - 0.7 and x + 5.7 to x + 9.3, all y - 10 to y + 10);
+``scripts/pin_table.py`` prints them for any run.
 These pads are the block's only feed points; sign-off fed the grid at three
 points along each of these segments (``signoff/acq.toml``, power.sources).
 
 IR budget. The block's share is a static drop of 3% per rail at 1.25 times
 the peak workload's power inside the block, checked as 2.4% at the workload's
-own power (113.1 mW, r16). The package's and bump's drop come on top of that,
-so the top level must keep its own drop to the bumps within what remains of
-its budget. In r16 VDD drops 1.96% and VSS 2.68% (18.8 mV), the latter at the
-SRAM ``u_corr_bank[2]`` in the top left corner, about 60 um from the nearest
-VSS bump: the VSS share is exceeded and open.
+own power (117.6 mW in r21, with 3.5 and 3 mW added to each macro). The
+package's and bump's drop come on top of that, so the top level must keep its
+own drop to the bumps within what remains of its budget. In r21 VSS drops
+1.80% and VDD 2.48% (17.4 mV) at an upper clock buffer beside the south macro
+row, over the block's share and open. The grid's straps, widths and pitches
+are given in the specification (Power grid).
 
 Clocks and resets
 -----------------
@@ -179,14 +186,14 @@ Test
 
 Scan. Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]`` with
 ``scan_en`` at 1, shifted at 10 ns on both clocks. Chains 0 to 14 hold the
-``clk`` flip-flops, 665 to 667 each, and chain 15 the 82 ``reg_clk``
+``clk`` flip-flops, 723 to 725 each, and chain 15 the 82 ``reg_clk``
 flip-flops. The kit's scan flip-flop (``SDFHx1``) has only an inverting output,
 and each stage's scan input takes the previous stage's inverted output, so
 every stage inverts: the flip-flop at position p (0 at ``scan_in``) holds the
 shifted bit inverted p times, and a chain of length L delivers at
 ``scan_out`` the bit shifted in L cycles earlier, inverted when L is odd. In
-r16 chains 0, 6 and 7 (666) and 15 (82) pass bits unchanged, and the others
-(665 and 667) invert them. The chain file that the scan stage writes,
+r21 chains 0, 2, 5, 7, 8, 10, 12 (724) and 15 (82) pass bits unchanged, and
+the others (723 and 725) invert them. The chain file that the scan stage writes,
 ``reports/scan_chains.txt``, gives each chain's order and length; the
 functional mode holds ``scan_en`` at 0.
 
@@ -336,18 +343,19 @@ Integration must not use the r16 views as written.
 Signed off and not
 ------------------
 
-Sign-off (``signoff run``) of the r16 layout is OPEN: 26 checks pass, and two
-are open, on the pending list: ``clocks``, where three register clock pins of
-the self-test see up to 67.7 ps of clock slew at TT against 60 ps, and ``ir``,
-where VSS drops 2.68% against 2.4%. Setup holds at every corner in both modes
-(+29.9 ps at SS in ``func``) and hold by +1.9 ps at FF. DRC ran on 77 of the
+The block is not signed off. Sign-off (``signoff run``) of the r21 layout
+fails two checks, which stand on the pending list: ``clocks``, where 18
+register clock pins of the ACS array see up to 66.9 ps of clock slew at TT
+against 60 ps, and ``ir``, where VDD drops 2.48% against 2.4% at one clock
+buffer. The other 27 checks pass. Setup holds at every corner in both modes
+(+19.0 ps at SS in ``func``) and hold by +4.1 ps at FF. DRC ran on 77 of the
 die's 384 windows; ASAP7 has no LVS deck (the metal and vias were traced) and
 no antenna rules. Timing through the SRAMs rests on typical-only views with a
 10% derate, so it is an estimate.
 
-The views are not signed off by ``signoff run``: its ``rebuilt`` check has no
-committed view to compare. They are checked by ``make check_views`` alone.
-Not covered by any check: the GDS against the LEF (sign-off's DRC and LVS
-read the GDS, not the abstract), the netlist against the Liberty's arcs beyond
-the ports, the shift mode's timing as a model (there is none), and the
-neighbours' side of every budget.
+The committed LEF and Liberty models in ``views/`` are held by sign-off's
+``rebuilt`` check to the ones each run builds (it passed in r21), and by
+``make check_views`` to the routed design. Not covered by any check: the GDS
+against the LEF (sign-off's DRC and LVS read the GDS, not the abstract), the
+netlist against the Liberty's arcs beyond the ports, the shift mode's timing
+as a model (there is none), and the neighbours' side of every budget.

@@ -59,7 +59,12 @@ region lengthened the leaves' wires is suspected and not yet shown.
 VDD drop. The worst point moved from the 128x64 macro ``u_fft_bank[1]``
 (r20, 11.6 mV) to an upper buffer of the clock tree beside the south macro
 row, at 17.4 mV. The grid is r18's in both runs; the buffer's placement and
-the 2.2 mW more power differ. Its local feed was not examined.
+the 2.2 mW more power differ. The VDD map (``runs/img/ir_VDD.png``) shows the
+drop confined to the cell rows along the top edge of the south macros between
+x 40 and 75 um, where the core's M5 straps stop at the macros' 2 um halo and
+the rows are fed along their M1 and M2 rails only. r18 saw the same kind of
+point on VSS (one M5 feed 4.3 um away from a macro clock buffer). The fix
+that this suggests, M5 or M6 straps reaching those rows, was not tried.
 
 Next
 ----
