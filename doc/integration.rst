@@ -21,8 +21,8 @@ outline                                  239.76 x 159.84 um
 ``clk`` insertion, SS                    231.3 to 297.3 ps late, 196.5 to 254.4 ps early; skew 66.0 ps
 ``clk`` insertion, TT                    182.5 to 235.3 ps late, 156.1 to 201.9 ps early; skew 52.8 ps
 ``clk`` insertion, FF                    156.1 to 205.0 ps late, 134.7 to 175.8 ps early; skew 48.9 ps
-``clk`` insertion in the models          {MODEL_CLK}
-``reg_clk`` insertion in the models      {MODEL_REG}
+``clk`` insertion in the models          SS 194.4 to 267.8 ps, TT 156.0 to 213.9 ps, FF 135.7 to 188.0 ps
+``reg_clk`` insertion in the models      SS 39.4 to 46.3 ps, TT 30.9 to 37.1 ps, FF 26.7 to 32.5 ps
 static IR drop at the workload's power   VDD 2.48% (17.4 mV), VSS 1.80%, against 2.4%
 sign-off                                 FAIL: 27 checks pass; ``clocks`` (slew) and ``ir`` (VDD) fail
 views against the routed design          see Views, Results
@@ -297,6 +297,15 @@ on the late path (at most 1.57 ps in r16, at ``cfg_rdata[12]``). The faults the 
 meant to catch are far larger: the clock port's driver counted into the clock
 arcs moves them by 11 ps at SS, and a model written without parasitics is off
 by up to 190 ps (Results).
+
+Results (r21)
+~~~~~~~~~~~~~
+
+The views of r21, the committed ones, pass: ``CHECK VIEWS PASS: LEF, Liberty
+at SS, TT, FF and SDC of func, shift match the routed design``. At SS the
+SDC's derates move an arc by up to 31.0 ps (setup of ``sum_valid``), and with
+its ``BUFx2`` drivers as well by up to 42.0 ps (``scan_out[14]``). The
+conventions below were measured on r16 and hold for r21 with these figures.
 
 Results (r16)
 ~~~~~~~~~~~~~

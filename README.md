@@ -5,94 +5,108 @@ It takes symbol-length coherent sums for up to eight candidates, turns them
 into 4-bit soft symbols with a tracked phase estimate, decodes each page of
 the K=7, rate-1/2 navigation code (171 and 133 octal) with a Viterbi decoder,
 re-encodes the bits to wipe the data signs from the last 256 sums, and takes
-a 256-point FFT of them. It returns the decoded bits, the refined Doppler bin
-and the peak power. It is one flat ASAP7 block at 900 MHz with 12 SRAM macros.
+a 256-point FFT of them. Galileo pages arrive block-interleaved and are
+de-interleaved in the decoder. It returns the decoded bits, the refined
+Doppler bin and the peak power. It is one flat ASAP7 block at 900 MHz with
+12 SRAM macros.
 
 ![final layout, standard cells coloured by unit](runs/img/final.png)
 
 ## Targets and results
 
-Nothing is signed off. The whole `signoff run` of the routed design (r16)
-ends in `SIGNOFF OPEN`: 26 checks pass, among them slack in `func` and
-`shift` at SS, TT and FF, DRC, LVS, routing, equivalence, crossings, power
-and gate simulation of both netlists; the run renewed `runs/signoff.csv`.
-Two checks fail and stand in
-`signoff/pending` with their causes: the clock slew at 3 register pins and
-the static drop on VSS. The project's own checks all pass.
+The block is not signed off. The whole sign-off of the run of record (r21)
+ends in `SIGNOFF FAIL` with 27 checks passing. Two checks fail and stand in
+`signoff/pending` with their figures and suspected causes: the clock slew at
+18 register pins of the ACS array (66.9 ps at TT against 60) and the static
+drop on VDD at one clock buffer (2.48% against 2.4%). Both passed in r20,
+which failed on a scan input's slew and on the four-state run instead; those
+two are fixed in r21.
 
-| target | specification | measured | run | commit |
-|---|---|---|---|---|
-| setup, extracted | no violation, 1.111 ns at SS | func: SS +29.9 ps, TT +301.3 ps, FF +365.8 ps; shift: +657.5 ps at SS | r16 | 55f87f6 |
-| hold, extracted | no violation | SS +5.4 ps, TT +5.2 ps, FF +1.9 ps, in both modes | r16 | 55f87f6 |
-| insertion delay, skew (own check) | 350 ps, 80 ps | SS 314.8 ps, 60.7 ps; FF 212.7 ps, 41.2 ps | r16 | 55f87f6 |
-| clock slew | 60 ps | 67.7 ps at TT at 3 register pins (fails, pending; 81.3 ps at 22 pins in r14) | r16 | 55f87f6 |
-| global route | no overflow | 0 overflow | r16 | 55f87f6 |
-| detailed route | clean | 0 violations in 4 passes | r16 | 55f87f6 |
-| DRC, LVS, antennas | clean | DRC clean on 77 of 384 windows; LVS by metal and vias (no LVS deck for ASAP7); ASAP7 has no antenna rules | r16 | 55f87f6 |
-| power at the workload | (grid sized for 20 mW of logic) | 113.1 mW: 76.8 mW macros, 36.3 mW logic (5.1 clock, 13.5 sequential, 17.7 combinational), 1.8 mW leakage | r16 | 55f87f6 |
-| static IR at the workload's power | 2.4% per rail | VDD 1.96%; VSS 2.68% (fails, pending) | r16 | 55f87f6 |
-| static IR, grid only, 1.25 x plan power | 3% per rail | VDD 1.09%, VSS 1.92% | r03 | c7edc0c |
-| throughput | at most 520 cycles per candidate | 518 | r16 (bench `workload`) | 55f87f6 |
-| interleaved candidates | about 1,100 cycles per candidate | 1,097 | r16 (bench `interleave`) | 55f87f6 |
-| cells | about 50,000 as placed; ceiling 100,000 synthesized | 93,145 synthesized, 95,552 placed with tree and repair buffers (1.9 times the plan) | r16 | 55f87f6 |
-| area | | 12,552 um2 of cells, 7,584 um2 of macros | r16 | 55f87f6 |
-| starting utilization, outline | 54%, 3:2 | 54.04%; die 239.76 x 159.84 um, core 235.44 x 155.52 um | r12 | 269204b |
-| SLVT share | at most 32% of cells | 21.80% | r16 | 55f87f6 |
-| scan | 16 chains, one on reg_clk, shift through every chain | 16 chains, shift simulation passes on the final netlist | r16 | 55f87f6 |
-| bench on the RTL | every run passes | 16 of 16 items | r16 | 55f87f6 |
-| line and branch coverage | 90% | 99.3%, 98.6% | r16 | 55f87f6 |
-| mutants | 85% and 70% | 93.3% and 95.0% | r16 | 55f87f6 |
-| gate simulation | every run on both netlists, MBIST included | 24 of 24 | r16 | 55f87f6 |
-| four-state simulation, no unknown control output | RTL and netlists | RTL and synthesized netlist pass (r11); final netlist passes (r16) | r11, r16 | 269204b, 55f87f6 |
-| continuous integration | about 20 minutes | passes in 25 minutes from a clean clone | r15 | ebfa906 |
+| target | specification | measured | run |
+|---|---|---|---|
+| setup, extracted | no violation, 1.111 ns at SS | func: SS +19.0 ps, TT +238.4 ps, FF +297.8 ps; shift: SS +669.3 ps | r21 |
+| hold, extracted | no violation at SS and FF | SS +16.0 ps, TT +10.9 ps, FF +4.1 ps, in both modes | r21 |
+| insertion delay, skew (own check) | 350 ps, 80 ps at every corner | SS 297.3 ps, 66.0 ps; TT 235.3 ps, 52.8 ps; FF 205.0 ps, 48.9 ps | r21 |
+| clock slew | 60 ps at TT | 66.9 ps at 18 ACS register pins (fails, pending; r20 54.7 ps) | r21 |
+| port skew | 55.6 ps | 19.2 ps | r21 |
+| slew, capacitance | Liberty limits | pass at SS, TT and FF in both modes (one scan input at 333 ps in r20, fixed) | r21 |
+| global route, detailed route | no overflow, clean | 0 overflow; 0 violations | r21 |
+| DRC, LVS, antennas | clean | DRC clean on 77 of 384 windows; LVS by metal and vias (no LVS deck for ASAP7); ASAP7 has no antenna rules | r21 |
+| power at the workload | | 117.6 mW at TT: 76.8 mW macros, 40.8 mW logic (8.0 clock, 14.3 sequential, 18.5 combinational), 1.8 mW leakage | r21 |
+| static IR at the workload's power | 2.4% per rail (3% at 1.25 times) | VDD 2.48% (fails, pending; r20 1.65%), VSS 1.80% | r21 |
+| static IR, grid only, 1.25 times the power | 3% per rail | VDD 2.13%, VSS 1.95% | r18 |
+| throughput | at most 520 cycles per candidate | workload 518; F/NAV pages in rotation 516; F/NAV with L5 pages loading 518 | r21 |
+| interleaved candidates | about 1,100 cycles per candidate | 1,097 | r21 |
+| cells | 100,000 at most, synthesized (50,000 planned) | 99,171 synthesized, 107,015 placed with tree, repair and hold buffers (about twice the plan) | r21 |
+| outline | 239.76 x 159.84 um, fixed at RTL freeze | 239.76 x 159.84 um; utilization 56.10% at the floorplan, 58.7% routed | r21 |
+| SLVT share | at most 32% of cells | 21.59% | r21 |
+| scan | 16 chains, one on reg_clk, shift through every chain | 16 chains, shift through every chain passes on the final netlist | r21 |
+| four-state simulation | no unknown control output after reset | passes on the final netlist (failed in r20, fixed in the RTL) | r21 |
+| bench on the RTL | every run passes | 12 runs, 16 items | r21 |
+| line and branch coverage | 90% | 99.29% of lines, 98.73% of branches | r21 |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | r21 |
+| gate simulation | every run on both netlists, MBIST included | 24 of 24 | r21 |
+| equivalence, crossings | pass | pass on the final netlist | r21 |
+| hand-off views | checked against the routed design | `check_views` passes on LEF, Liberty at SS, TT and FF and the SDC of both modes; sign-off's `rebuilt` holds the committed LEF and Liberty | r21 |
+| continuous integration | about 20 minutes | 25 minutes from a clean clone | r15 |
 
-The runs are recorded in `runs/runs.rst`. The picture shows the final
-layout of r16: macros in grey, the input stage blue, the ACS array red, the
-trace-back orange, the wipe olive, the FFT green, the result output purple
-and the register port pink. The peak-case IR maps of each rail are
-`runs/img/ir_VDD.png` and `runs/img/ir_VSS.png` (r16; blue no drop, red
-the worst: 13.7 mV on VDD, 18.8 mV on VSS).
+r21 is the run of record: `make signoff SIGNOFF_FLAGS=--record` on a
+clean clone with an empty build folder, at commit d0dc7b1. The runs are
+recorded in `runs/runs.rst`. The picture shows its final layout: macros in
+grey, the input stage blue, the ACS array red, the trace-back orange, the
+wipe olive, the FFT green, the result output purple and the register port
+pink. The peak-case IR maps of each rail are `runs/img/ir_VDD.png` and
+`runs/img/ir_VSS.png` (r21), and the grid's straps, pitches and widths are
+in the specification (Power grid).
 
 ## RTL freeze
 
-The RTL was frozen at commit 269204b. The first full pass through routing
-asked for one change, the reset of the peak search's step counts (runs, r11).
-From then on, an RTL change needs a reason from a report, a review finding or
-a failing test, and the commit that makes it names that reason. The one
-change since is the Galileo block interleaving of review finding C3, with
-the row-register symbol fetch of finding G1 (design review). Pages without
-interleaving keep their records and their cycle timing: every earlier bench
-run gives the same records, and the workload still measures 518 cycles per
-candidate. The outline stays the one fixed at freeze.
+The RTL was frozen at commit 269204b. From then on, an RTL change needs a
+reason from a report, a review finding or a failing test, and the commit that
+makes it names that reason. Three changes followed:
+
+- the reset of the peak search's step counts, for the four-state run of the
+  synthesized netlist (r11);
+- the Galileo block interleaving of review findings C3 and G1 (dbf6507,
+  r17). Pages without interleaving keep their records and their cycle
+  timing, and the workload still measures 518 cycles per candidate;
+- the peak search's accumulator without a hold term, for the four-state run
+  of the r20 netlists, which kept one of its bits unknown (936ab88, r20).
+
+The outline stays the one fixed at freeze.
 
 ## Open items
 
-- Clock slew at TT is 67.7 ps against 60 at 3 register pins of the self-test
-  block (`acq:clocks:slew/*`; r14 had 81.3 ps at 22 pins). The self-test's
-  leaf net still spans 74 x 76 um to reach its 10 failure-flag registers,
-  which sit beside scattered macros; the 30 um cluster cap did not split it
-  (r16).
-- Static drop on VSS is 2.68% against 2.4% at the workload's power, at the
-  top-left macro, about 60 um from the nearest VSS bump (`acq:ir:drop/VSS`).
-  The grid was sized for 20 mW of logic; the logic draws 36.3 mW (r16).
-- The ECO stage's own timing reads -1.6 ps of hold at FF on one scan input
-  where sign-off reads +1.9 ps (r16); the margin is thin.
-- The clock tree and routing of r16 ran in a scratch folder with the
-  committed stage scripts and were put under the keys that `make` computes;
-  `make` has not yet run those two stages itself for r16 (runs, r16).
-- The hand-off views (Liberty at SS, TT and FF, LEF abstract, SPEF, SDC) are
-  written by `make views` but were not checked against the routed design.
-- The design has 1.9 times the planned 50,000 cells (runs, r01, r14). No
-  function was cut to reach the estimate.
-- Galileo block de-interleaving is not built (design review, C3).
+- Clock slew at TT is 66.9 ps against 60 at 18 register pins of the ACS
+  array (`acq:clocks:slew/*`, r21). r20 read 54.7 ps with 42 hold buffers;
+  r21 has 1,497 from the routing stage's 20 ps hold margin, which is the
+  suspected cause.
+- Static drop on VDD is 2.48% against 2.4% at one upper clock buffer beside
+  the south macro row (`acq:ir:drop/VDD`, r21). The same grid read 1.65% in
+  r20. VSS reads 1.80%.
+- Hold at FF is +4.1 ps (r21), a thin margin after a 20 ps repair margin at
+  global route.
+- The design has about twice the planned 50,000 cells (99,171 synthesized,
+  r21), 1% under the specification's ceiling of 100,000. No function was cut.
+- The logic draws 40.8 mW at the workload against the 20 mW of the plan
+  (r21). The grid is sized for sign-off's 117.6 mW, which adds 3.5 and 3 mW
+  to each macro's own power.
+- Release 1.0 is not made, no tag is set and `signoff run --release` was not
+  run, since the block is not signed off.
 - The DRC deck runs on 77 of the die's 384 windows, drawn at random.
-- Continuous integration takes 25 minutes against the 20 it aims at, half of
-  it global placement (r15).
+- Continuous integration takes about 25 minutes against the 20 it aims at.
+  Global placement is 15 to 18 minutes of it, nearly all in the timing-driven
+  placement; the first placement, which places the pins, takes 25 s, and a
+  trial without routability-driven placement was no faster.
 - The macros' Liberty views are typical only, so every figure that rests on
   them is an estimate.
-- Three mutants survive because the logic they change is redundant as seen
-  from the ports: the mask of the last decode beat, the reset term of the
-  decode's page intake, and the reload of the wipe's last word.
+- Four mutants survive (runs, r17): the mask of the last decode beat, the
+  reset term of the decode's page intake, the load of the symbol fetch's
+  word count, and the reload of the wipe's last word.
+- The stage cycles of an interleaved page are measured by the unit bench and
+  the design, not by the top-level bench, whose rate runs use no output
+  backpressure. A register write in the same cycle as a step 0 beat cannot be
+  placed from the ports, so that case is specified but not tested.
 
 ## Using the repository
 
