@@ -20,7 +20,9 @@ ends in `SIGNOFF FAIL` with 27 checks passing. Two checks fail and stand in
 18 register pins of the ACS array (66.9 ps at TT against 60) and the static
 drop on VDD at one clock buffer (2.48% against 2.4%). Both passed in r20,
 which failed on a scan input's slew and on the four-state run instead; those
-two are fixed in r21.
+two are fixed in r21. The project's own checks all pass on r21: the clock
+tree at SS, TT and FF, the views, the SLVT share, the scan shift and the
+four-state run of the final netlist.
 
 | target | specification | measured | run |
 |---|---|---|---|
