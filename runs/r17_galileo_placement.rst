@@ -63,7 +63,7 @@ runs through the new logic.
 The repair stage of this run spent 284 s on the setup of the scan enable's
 paths, -1.6 ns at every SE pin with scan_en free, although no mode has them
 (func holds scan_en at 0, shift runs at 10 ns). It now leaves them out, as
-the later stages do (2bdbf97). The run of record placed the design again
+the later stages do (2bdbf97). The whole run r20 placed the design again
 with that stage: repair took 35 s, and setup at SS reads +3.2 ps with the
 same worst endpoints, hold +26.2 ps, 94,964 cells and 22.4% SLVT.
 

@@ -24,33 +24,33 @@ two are fixed in r21. The project's own checks all pass on r21: the clock
 tree at SS, TT and FF, the views, the SLVT share, the scan shift and the
 four-state run of the final netlist.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| setup, extracted | no violation, 1.111 ns at SS | func: SS +19.0 ps, TT +238.4 ps, FF +297.8 ps; shift: SS +669.3 ps | r21 |
-| hold, extracted | no violation at SS and FF | SS +16.0 ps, TT +10.9 ps, FF +4.1 ps, in both modes | r21 |
-| insertion delay, skew (own check) | 350 ps, 80 ps at every corner | SS 297.3 ps, 66.0 ps; TT 235.3 ps, 52.8 ps; FF 205.0 ps, 48.9 ps | r21 |
-| clock slew | 60 ps at TT | 66.9 ps at 18 ACS register pins (fails, pending; r20 54.7 ps) | r21 |
-| port skew | 55.6 ps | 19.2 ps | r21 |
-| slew, capacitance | Liberty limits | pass at SS, TT and FF in both modes (one scan input at 333 ps in r20, fixed) | r21 |
-| global route, detailed route | no overflow, clean | 0 overflow; 0 violations | r21 |
-| DRC, LVS, antennas | clean | DRC clean on 77 of 384 windows; LVS by metal and vias (no LVS deck for ASAP7); ASAP7 has no antenna rules | r21 |
-| power at the workload | | 117.6 mW at TT: 76.8 mW macros, 40.8 mW logic (8.0 clock, 14.3 sequential, 18.5 combinational), 1.8 mW leakage | r21 |
-| static IR at the workload's power | 2.4% per rail (3% at 1.25 times) | VDD 2.48% (fails, pending; r20 1.65%), VSS 1.80% | r21 |
-| static IR, grid only, 1.25 times the power | 3% per rail | VDD 2.13%, VSS 1.95% | r18 |
-| throughput | at most 520 cycles per candidate | workload 518; F/NAV pages in rotation 516; F/NAV with L5 pages loading 518 | r21 |
-| interleaved candidates | about 1,100 cycles per candidate | 1,097 | r21 |
-| cells | 100,000 at most, synthesized (50,000 planned) | 99,171 synthesized, 107,015 placed with tree, repair and hold buffers (about twice the plan) | r21 |
-| outline | 239.76 x 159.84 um, fixed at RTL freeze | 239.76 x 159.84 um; utilization 56.10% at the floorplan, 58.7% routed | r21 |
-| SLVT share | at most 32% of cells | 21.59% | r21 |
-| scan | 16 chains, one on reg_clk, shift through every chain | 16 chains, shift through every chain passes on the final netlist | r21 |
-| four-state simulation | no unknown control output after reset | passes on the final netlist (failed in r20, fixed in the RTL) | r21 |
-| bench on the RTL | every run passes | 12 runs, 16 items | r21 |
-| line and branch coverage | 90% | 99.29% of lines, 98.73% of branches | r21 |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | r21 |
-| gate simulation | every run on both netlists, MBIST included | 24 of 24 | r21 |
-| equivalence, crossings | pass | pass on the final netlist | r21 |
-| hand-off views | checked against the routed design | `check_views` passes on LEF, Liberty at SS, TT and FF and the SDC of both modes; sign-off's `rebuilt` holds the committed LEF and Liberty | r21 |
-| continuous integration | about 20 minutes | 25 minutes from a clean clone | r15 |
+| target | specification | measured | run | commit |
+|---|---|---|---|---|
+| setup, extracted | no violation, 1.111 ns at SS | func: SS +19.0 ps, TT +238.4 ps, FF +297.8 ps; shift: SS +669.3 ps | r21 | d0dc7b1 |
+| hold, extracted | no violation at SS and FF | SS +16.0 ps, TT +10.9 ps, FF +4.1 ps, in both modes | r21 | d0dc7b1 |
+| insertion delay, skew (own check) | 350 ps, 80 ps at every corner | SS 297.3 ps, 66.0 ps; TT 235.3 ps, 52.8 ps; FF 205.0 ps, 48.9 ps | r21 | d0dc7b1 |
+| clock slew | 60 ps at TT | 66.9 ps at 18 ACS register pins (fails, pending; r20 54.7 ps) | r21 | d0dc7b1 |
+| port skew | 55.6 ps | 19.2 ps | r21 | d0dc7b1 |
+| slew, capacitance | Liberty limits | pass at SS, TT and FF in both modes (one scan input at 333 ps in r20, fixed) | r21 | d0dc7b1 |
+| global route, detailed route | no overflow, clean | 0 overflow; 0 violations | r21 | d0dc7b1 |
+| DRC, LVS, antennas | clean | DRC clean on 77 of 384 windows; LVS by metal and vias (no LVS deck for ASAP7); ASAP7 has no antenna rules | r21 | d0dc7b1 |
+| power at the workload | | 117.6 mW at TT: 76.8 mW macros, 40.8 mW logic (8.0 clock, 14.3 sequential, 18.5 combinational), 1.8 mW leakage | r21 | d0dc7b1 |
+| static IR at the workload's power | 2.4% per rail (3% at 1.25 times) | VDD 2.48% (fails, pending; r20 1.65%), VSS 1.80% | r21 | d0dc7b1 |
+| static IR, grid only, 1.25 times the power | 3% per rail | VDD 2.13%, VSS 1.95% | r18 | 8255f9b |
+| throughput | at most 520 cycles per candidate | workload 518; F/NAV pages in rotation 516; F/NAV with L5 pages loading 518 | r21 | d0dc7b1 |
+| interleaved candidates | about 1,100 cycles per candidate | 1,097 | r21 | d0dc7b1 |
+| cells | 100,000 at most, synthesized (50,000 planned) | 99,171 synthesized, 107,015 placed with tree, repair and hold buffers (about twice the plan) | r21 | d0dc7b1 |
+| outline | 239.76 x 159.84 um, fixed at RTL freeze | 239.76 x 159.84 um; utilization 56.10% at the floorplan, 58.7% routed | r21 | d0dc7b1 |
+| SLVT share | at most 32% of cells | 21.59% | r21 | d0dc7b1 |
+| scan | 16 chains, one on reg_clk, shift through every chain | 16 chains, shift through every chain passes on the final netlist | r21 | d0dc7b1 |
+| four-state simulation | no unknown control output after reset | passes on the final netlist (failed in r20, fixed in the RTL) | r21 | d0dc7b1 |
+| bench on the RTL | every run passes | 12 runs, 16 items | r21 | d0dc7b1 |
+| line and branch coverage | 90% | 99.29% of lines, 98.73% of branches | r21 | d0dc7b1 |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | r21 | d0dc7b1 |
+| gate simulation | every run on both netlists, MBIST included | 24 of 24 | r21 | d0dc7b1 |
+| equivalence, crossings | pass | pass on the final netlist | r21 | d0dc7b1 |
+| hand-off views | checked against the routed design | `check_views` passes on LEF, Liberty at SS, TT and FF and the SDC of both modes; sign-off's `rebuilt` holds the committed LEF and Liberty | r21 | d0dc7b1 |
+| continuous integration | about 20 minutes | 25 minutes from a clean clone | r15 | ebfa906 |
 
 r21 is the run of record: `make signoff SIGNOFF_FLAGS=--record` on a
 clean clone with an empty build folder, at commit d0dc7b1. The runs are
