@@ -385,7 +385,8 @@ M2     VDD   H    0.018       0.54        y 2.43                       on the M1
 M3     both  --   --          --          --                           no straps, landings of the M2-M5 via stacks
 M4     both  H    0.096       0.768       macro y + 0.048 (VSS),       the macros' own supply stripes, joined by the
                                           macro y + 0.432 (VDD)        macro M5 straps
-M5     VSS   V    0.12        5.4         x 2.46                       core, cut at the macros' 2 um halo
+M5     VSS   V    0.12        5.4         x 2.46                       core, cut 2 um from a macro's sides and
+                                                                       1.8 um from its top and bottom
 M5     VDD   V    0.12        5.4         x 2.652                      core, 0.072 from the VSS strap
 M5     VSS   V    0.12        2.7         macro x + 1.0                over each macro
 M5     VDD   V    0.12        2.7         macro x + 1.192              over each macro
@@ -408,7 +409,9 @@ the macros. The VSS bumps are one fewer than the VDD bumps and none sits at a
 corner, so M8 gives VSS three straps of every four. The corner macros draw
 their ground current from bumps 60 um away.
 
-M8 and M9 were sized from the measured current maps (runs, r18). Sign-off's
+The core grid stops 1.8 um above and below a macro, inside the 2 um placement
+halo, so that the rails of the first cell row beside a macro get their vias
+to M5 (runs, r22). M8 and M9 were sized from the measured current maps (runs, r18). Sign-off's
 static IR check at the workload's power, fed at the bump pads only:
 
 ====================  ======================  ======================  ======================

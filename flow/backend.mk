@@ -2,12 +2,12 @@
 
 # CLOCK TREE
 cts: $(BUILD_DIR)/4_cts.odb
-$(eval $(call key,cts,$(BUILD_DIR)/3_scan.odb flow/corners.tcl flow/acq.sdc flow/cts.tcl))
+$(eval $(call key,cts,$(BUILD_DIR)/3_scan.odb flow/corners.tcl flow/clock_leaves.tcl flow/acq.sdc flow/cts.tcl))
 $(eval $(call stage,4_cts.odb,cts))
 
 # ROUTING
 route: $(BUILD_DIR)/5_route.odb
-$(eval $(call key,route,$(BUILD_DIR)/4_cts.odb flow/corners.tcl flow/acq.sdc flow/route.tcl))
+$(eval $(call key,route,$(BUILD_DIR)/4_cts.odb flow/corners.tcl flow/clock_leaves.tcl flow/acq.sdc flow/route.tcl))
 $(eval $(call stage,5_route.odb,route))
 
 # ECO ON THE ROUTED DATABASE

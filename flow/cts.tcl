@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/clock_leaves.tcl
 set build $::env(BUILD_DIR)
 read_db $build/3_scan.odb
 design_settings
@@ -194,69 +195,6 @@ set cluster_cap 30.0
 set split_span 45.0
 set leaf_slew_target 45.0
 set leaf_master BUFx8_ASAP7_75t_SL
-set stronger {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
-  BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-proc clock_kind {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    return sink
-  }
-  set name [$master getName]
-  if {[regexp {^(BUF|CKINV|INV|HB)} $name]} {
-    return buffer
-  }
-  if {[string match ICG* $name]} {
-    return gate
-  }
-  return sink
-}
-# Every clock net with its sink pins (registers and macros): a dict of net to sink iterms.
-proc clock_leaves {} {
-  set block [ord::get_db_block]
-  set pending {}
-  foreach port {clk reg_clk} {
-    set bterm [$block findBTerm $port]
-    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-      lappend pending [$bterm getNet]
-    }
-  }
-  set leaves [dict create]
-  set seen [dict create]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[dict exists $seen [$net getId]]} continue
-    dict set seen [$net getId] 1
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      switch [clock_kind $inst] {
-        buffer {
-          set output [[$inst findITerm Y] getNet]
-          if {$output ne "NULL"} {
-            lappend pending $output
-          }
-        }
-        gate {
-          if {[[$iterm getMTerm] getName] eq "CLK"} {
-            set output [[$inst findITerm GCLK] getNet]
-            if {$output ne "NULL"} {
-              lappend pending $output
-            }
-          }
-        }
-        default {
-          lappend sinks $iterm
-        }
-      }
-    }
-    if {[llength $sinks]} {
-      dict set leaves $net $sinks
-    }
-  }
-  return $leaves
-}
 proc span {points} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
@@ -282,15 +220,6 @@ proc split_points {points cap} {
   }
   return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $cap] \
                  [split_points [lrange $sorted $cut end] $cap]]
-}
-proc tt_slew {pin} {
-  sta::redirect_string_begin
-  report_slews -corner TT $pin
-  set text [sta::redirect_string_end]
-  if {[regexp {\^ [-0-9.e]+:([-0-9.e]+)} $text -> late]} {
-    return $late
-  }
-  return 0.0
 }
 set split_buffers 0
 set split_nets 0
@@ -365,42 +294,7 @@ detailed_placement
 # Slews at the clock pins are the tree's only once the clocks propagate.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set upsized 0
-for {set round 0} {$round < 3} {incr round} {
-  set changed 0
-  set worst_all 0.0
-  dict for {net sinks} [clock_leaves] {
-    set worst 0.0
-    foreach iterm $sinks {
-      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      if {$pin eq ""} continue
-      set worst [expr {max($worst, [tt_slew $pin])}]
-    }
-    set worst_all [expr {max($worst_all, $worst)}]
-    if {$worst <= $leaf_slew_target} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [clock_kind [$driver getInst]] ne "buffer"} {
-      puts [format "stage cts: leaf %s reads %.1f ps at TT and has no buffer to size" [$net getName] $worst]
-      continue
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    set at [lsearch -exact $stronger $master]
-    if {$at < 0 || $at >= [llength $stronger] - 1} continue
-    set next [lindex $stronger [expr {$at + 1}]]
-    while {$next eq $master && $at < [llength $stronger] - 1} {
-      incr at
-      set next [lindex $stronger $at]
-    }
-    if {$next eq $master} continue
-    puts [format "stage cts: leaf %s reads %.1f ps at TT, %s to %s" [$net getName] $worst $master $next]
-    # Every corner has its own copy of the cell; the first names the master.
-    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$next] 0]
-    incr upsized
-    incr changed
-  }
-  puts [format "stage cts: leaf round %d, worst clock pin slew %.1f ps at TT, %d drivers stronger" $round $worst_all $changed]
-  if {!$changed} break
+stronger_leaves cts $leaf_slew_target 3 {
   detailed_placement
   estimate_parasitics -placement
 }

@@ -69,8 +69,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # MACRO GRID
 # The M5 straps cross the macros' M4 supply stripes and join them, a pair every 2.7 um (twice the core's
 # density, over the macros only): the macro current rises through these straps and their vias to M6.
+# The core grid keeps 1.8 um from a macro's top and bottom edges, inside the placement halo of 2 um. At 2 um
+# the rail under the first row above a south macro (46.17 um, one hundredth of a micron past the halo) got no
+# via between the macros' channels, and a clock buffer on that row drew its current 15 um along the rail:
+# 2.48% of VDD drop against 2.4% (r21). The left and right edges keep 2 um, since rails run across them.
 define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeregfile_128x64} -voltage_domains CORE \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {2.0 1.8 2.0 1.8}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/clock_leaves.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 read_db $build/4_cts.odb
@@ -41,6 +42,22 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
+
+# CLOCK LEAVES ON THE GLOBAL ROUTES
+# The tree stage sizes the leaf drivers on placement estimates. In r21 the ACS array's leaves read up to
+# 53.5 ps at TT there and 66.9 ps extracted, against sign-off's 60, so every leaf is judged again on its global
+# route, which carries the detours through the crowded ACS region. The 50 ps target leaves 10 ps for the step
+# to extracted wires.
+set leaf_slew_target 50.0
+stronger_leaves route $leaf_slew_target 3 {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+foreach entry [lrange [leaf_slews] 0 9] {
+  puts [format "stage route: leaf %-40s %5.1f ps at TT" [[lindex $entry 0] getName] [lindex $entry 1]]
+}
 report_corners route
 
 # FILL
