@@ -11,10 +11,14 @@ $(eval $(call key,route,$(BUILD_DIR)/4_cts.odb flow/corners.tcl flow/clock_leave
 $(eval $(call stage,5_route.odb,route))
 
 # ECO ON THE ROUTED DATABASE
-# Nets renamed so that the netlist is legal Verilog, and the clock branches reported on extracted parasitics.
+# Nets renamed so that the netlist is legal Verilog, the clock branches reported and the clock leaves judged on
+# extracted parasitics; then the clock ECO resizes the drivers of the leaves that it listed.
 eco: $(BUILD_DIR)/5_eco.odb
-$(eval $(call key,eco,$(BUILD_DIR)/5_route.odb flow/corners.tcl flow/acq.sdc flow/eco.tcl))
-$(eval $(call stage,5_eco.odb,eco))
+$(eval $(call key,eco,$(BUILD_DIR)/5_route.odb flow/corners.tcl flow/clock_leaves.tcl flow/acq.sdc flow/eco.tcl))
+$(eval $(call stage,5_eco_names.odb,eco))
+$(BUILD_DIR)/reports/eco_leaves.txt: $(BUILD_DIR)/5_eco_names.odb
+$(eval $(call key,eco_clock,$(BUILD_DIR)/5_eco_names.odb $(BUILD_DIR)/reports/eco_leaves.txt flow/corners.tcl flow/clock_leaves.tcl flow/eco_clock.tcl))
+$(eval $(call stage,5_eco.odb,eco_clock))
 
 # FINAL VIEWS
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/clock_leaves.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 read_db $build/5_route.odb
@@ -21,7 +22,7 @@ foreach net [$block getNets] {
   }
 }
 puts "stage eco: $renamed nets renamed that shared an instance's name"
-write_db $build/5_eco.odb
+write_db $build/5_eco_names.odb
 
 # CLOCK BRANCHES
 # The arrival at every register clock pin of each branch below the trunk (the tap and each clock gate), late,
@@ -116,3 +117,23 @@ proc extract {stage} {
 
 extract eco
 report_branches eco
+
+# CLOCK LEAVES ON THE EXTRACTED ROUTING
+# Every leaf whose worst clock pin reads more than 55 ps at TT here is listed for the clock ECO (eco_clock.tcl),
+# which gives its driver the next stronger cell on the routed database. Sign-off allows 60 ps and extracts the
+# same routing with the same rules, and 5 ps is left for the difference between the two readings.
+set eco_slew_target 55.0
+set listed 0
+set out [open $reports/eco_leaves.txt w]
+foreach entry [leaf_slews] {
+  lassign $entry net worst
+  if {$worst <= $eco_slew_target} break
+  set driver [$net getFirstOutput]
+  set name [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+  puts $out [list [$net getName] $name [format %.1f $worst]]
+  puts [format "stage eco: leaf %s reads %.1f ps at TT, listed for the clock ECO" [$net getName] $worst]
+  incr listed
+}
+close $out
+puts "stage eco: $listed clock leaves over $eco_slew_target ps at TT"
+

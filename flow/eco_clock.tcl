@@ -1,0 +1,89 @@
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/clock_leaves.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+read_db $build/5_eco_names.odb
+design_settings
+set block [ord::get_db_block]
+
+# CLOCK ECO
+# The leaves that the ECO stage listed over 55 ps at TT on the extracted routing get the next stronger driver.
+# Only the resized buffers move, the nets of their pins lose their wires and are routed again, and every
+# other wire stays as it is.
+set resized {}
+set in [open $reports/eco_leaves.txt r]
+while {[gets $in line] >= 0} {
+  lassign $line net_name driver_name worst
+  set inst [$block findInst $driver_name]
+  if {$driver_name eq "" || $inst eq "NULL" || [clock_kind $inst] ne "buffer"} {
+    puts "stage eco_clock: leaf $net_name has no buffer to size"
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set at [lsearch -exact $stronger_masters $master]
+  set next $master
+  while {$next eq $master && $at >= 0 && $at < [llength $stronger_masters] - 1} {
+    incr at
+    set next [lindex $stronger_masters $at]
+  }
+  if {$next eq $master} {
+    puts "stage eco_clock: leaf $net_name keeps $master, the strongest of the list"
+    continue
+  }
+  puts "stage eco_clock: leaf $net_name read $worst ps at TT, $driver_name from $master to $next"
+  replace_cell [get_cells $driver_name] [lindex [get_lib_cells */$next] 0]
+  lappend resized $inst
+}
+close $in
+
+if {[llength $resized]} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-M7 0.2
+  remove_fillers
+  global_route -start_incremental
+
+  # PLACEMENT
+  # Every other cell is locked while the resized buffers are legalized, and placed again after.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $resized $inst] >= 0 || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # WIRES
+  set nets {}
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [lsearch -exact $nets $net] >= 0} continue
+      lappend nets $net
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  puts "stage eco_clock: [llength $resized] buffers resized, [llength $nets] nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco_clock.rpt
+
+  # FILL AND DETAILED ROUTE
+  set fill_cells {}
+  foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $reports/eco_clock_drc.rpt -droute_end_iter 64 -verbose 1
+}
+puts "stage eco_clock: [llength $resized] clock leaf drivers resized"
+write_db $build/5_eco.odb
