@@ -131,3 +131,69 @@ proc stronger_leaves {stage target rounds refresh} {
   }
   return $upsized
 }
+
+# CLOCK BUFFERS IN THE ACS REGION
+# The legalizer keeps every cell outside a group's region out of it, so the tree's leaf buffers of the ACS
+# array and the delay buffers at its registers were legalized outside its 60 x 40 um region, 8 to 21 um from
+# their sinks (r21 at the tree stage), and those leaves read up to 66.9 ps of clock slew extracted. Leaf
+# drivers and single-register delay buffers whose loads are mostly ACS cells now join the group and move to
+# their loads' centre before each legalization.
+proc clock_buffers_into_acs {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup acs]
+  if {$group eq "NULL"} {
+    error "no ACS group in the database"
+  }
+  set candidates {}
+  dict for {net sinks} [clock_leaves] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [clock_kind [$driver getInst]] eq "buffer"} {
+      lappend candidates [$driver getInst]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clk_delay_* [$inst getName]]} {
+      lappend candidates $inst
+    }
+  }
+  set joined 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set changed 0
+    foreach inst $candidates {
+      if {[$inst getGroup] ne "NULL"} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      set loads 0
+      set inside 0
+      set x 0
+      set y 0
+      foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr loads
+        lassign [$iterm getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
+        set load_group [[$iterm getInst] getGroup]
+        if {$load_group ne "NULL" && [$load_group getName] eq "acs"} {
+          incr inside
+        }
+      }
+      if {$loads == 0 || 2 * $inside <= $loads} continue
+      $group addInst $inst
+      $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+      incr joined
+      incr changed
+    }
+    if {!$changed} break
+  }
+  return $joined
+}
+
+# Legalization after the tree's buffers change, with the ACS array's clock buffers inside its region.
+proc legalize_clock {stage} {
+  set joined [clock_buffers_into_acs]
+  if {$joined} {
+    puts "stage $stage: $joined clock buffers join the ACS region"
+  }
+  detailed_placement
+}

@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # ACS REGION
-# Tree, delay and repair buffers join no group. The region becomes inclusive, so that the buffers of the ACS
-# array can stay beside its registers while the other cells keep out of it.
+# Tree, delay and repair buffers join no group, and the legalizer keeps them out of the region whatever its
+# type. The clock buffers of the ACS array join its group before each legalization (legalize_clock).
 [$block findRegion acs] setRegionType INCLUSIVE
 
 # CLOCK WIRES
@@ -290,12 +290,12 @@ dict for {net sinks} [clock_leaves] {
 }
 puts "stage cts: $split_nets clock nets split (over $split_span um), $split_buffers leaf buffers added"
 global_connect
-detailed_placement
+legalize_clock cts
 # Slews at the clock pins are the tree's only once the clocks propagate.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 stronger_leaves cts $leaf_slew_target 3 {
-  detailed_placement
+  legalize_clock cts
   estimate_parasitics -placement
 }
 
@@ -303,7 +303,7 @@ stronger_leaves cts $leaf_slew_target 3 {
 # The balance below reads propagated arrivals. The SDC is read again with the tree built only after it, once
 # the tree is final, so that the port budgets count from the register nearest the final mean arrival.
 set_propagated_clock [all_clocks]
-detailed_placement
+legalize_clock cts
 estimate_parasitics -placement
 
 # BALANCE
@@ -371,7 +371,7 @@ for {set round 0} {$round < 4} {incr round} {
   if {!$added} break
   # The delay buffers are legalized before the branches are measured again: placed at their gate, they read
   # early, and once legalized in a full region some of them drive a long wire.
-  detailed_placement
+  legalize_clock cts
   estimate_parasitics -placement
 }
 # A register that the tree builder hung on an upper tree net comes early, and so do the registers of a split
@@ -394,7 +394,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 puts "stage cts: $single delay buffers in front of single registers that came early"
-detailed_placement
+legalize_clock cts
 
 # CONSTRAINTS AFTER THE TREE
 # As sign-off reads them: parasitics, the SDC with the tree built (propagated clocks, port budgets from the
@@ -423,7 +423,7 @@ repair_timing -setup -repair_tns 100 -setup_margin 5
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 # Hold buffers land on some paths that were just met, so setup is repaired once more, keeping them.
 repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
-detailed_placement
+legalize_clock cts
 optimize_mirroring
 check_placement -verbose
 

@@ -31,7 +31,7 @@ set_false_path -setup -from [get_ports scan_en]
 # sign-off.
 repair_design -slew_margin 15 -cap_margin 15
 global_route -start_incremental
-detailed_placement
+legalize_clock route
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 5
@@ -39,7 +39,7 @@ repair_timing -hold -hold_margin 20 -max_buffer_percent 20
 # Hold buffers land on some paths that were just met, so setup is repaired once more, keeping them.
 repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
 global_route -start_incremental
-detailed_placement
+legalize_clock route
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 
@@ -51,7 +51,7 @@ estimate_parasitics -global_routing
 set leaf_slew_target 50.0
 stronger_leaves route $leaf_slew_target 3 {
   global_route -start_incremental
-  detailed_placement
+  legalize_clock route
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
