@@ -6,29 +6,29 @@ GDS, a LEF abstract, a Liberty timing model per corner, the netlist, the
 extracted parasitics per corner and the SDC of each mode. These notes are for
 an integrator who has only those views.
 
-Every measured figure names the run it comes from. The run of record is r21
-(commit d0dc7b1), whose views are the committed ones in ``views/``; its
+Every measured figure names the run it comes from. The run of record is r22
+(commit b41aa3a), whose views are the committed ones in ``views/``; its
 figures are gathered in the first table. The conventions of the models were
 measured on r16's views, which the text names.
 
-Figures (r21)
+Figures (r22)
 -------------
 
 =======================================  ==============================================================
-figure                                   r21
+figure                                   r22
 =======================================  ==============================================================
 outline                                  239.76 x 159.84 um
-``clk`` insertion, SS                    231.3 to 297.3 ps late, 196.5 to 254.4 ps early; skew 66.0 ps
-``clk`` insertion, TT                    182.5 to 235.3 ps late, 156.1 to 201.9 ps early; skew 52.8 ps
-``clk`` insertion, FF                    156.1 to 205.0 ps late, 134.7 to 175.8 ps early; skew 48.9 ps
-``clk`` insertion in the models          SS 194.4 to 267.8 ps, TT 156.0 to 213.9 ps, FF 135.7 to 188.0 ps
-``reg_clk`` insertion in the models      SS 39.4 to 46.3 ps, TT 30.9 to 37.1 ps, FF 26.7 to 32.5 ps
-static IR drop at the workload's power   VDD 2.48% (17.4 mV), VSS 1.80%, against 2.4%
-sign-off                                 FAIL: 27 checks pass; ``clocks`` (slew) and ``ir`` (VDD) fail
+``clk`` insertion, SS                    233.7 to 278.9 ps late, 199.0 to 236.9 ps early; skew 45.1 ps
+``clk`` insertion, TT                    183.4 to 220.8 ps late, 157.2 to 189.3 ps early; skew 37.4 ps
+``clk`` insertion, FF                    155.2 to 192.2 ps late, 134.0 to 165.7 ps early; skew 37.0 ps
+``clk`` insertion in the models          SS 196.6 to 249.8 ps, TT 156.9 to 200.0 ps, FF 134.8 to 175.7 ps
+``reg_clk`` insertion in the models      SS 39.8 to 45.5 ps, TT 31.5 to 36.2 ps, FF 27.4 to 31.6 ps
+static IR drop at the workload's power   VDD 1.65% (11.6 mV), VSS 1.79% (12.5 mV), against 2.4%
+sign-off                                 PASS: 29 checks pass
 views against the routed design          see Views, Results
 =======================================  ==============================================================
 
-The insertion figures are those of ``scripts/clock_tree.tcl`` on the r21
+The insertion figures are those of ``scripts/clock_tree.tcl`` on the r22
 database with each corner's SPEF: the rising ``clk`` edge at all 10,868
 flip-flop and macro clock pins (14 of them macro pins), with the SDC's 5%
 derates and its ``BUFx2`` driver on the ``clk`` port, as sign-off times the
@@ -53,7 +53,7 @@ scripts/pin_table.py build/acq/6_final.def`` (``--full`` lists every bit) and
 pasted here from the run of record. Bus bits are not placed in bit
 order, so a bus's row gives the first and the last bit; the LEF has every pin.
 
-Die 239.760 x 159.840 um, r21. Pin centres in um from the lower left corner (bit 0 to the top bit for a bus).
+Die 239.760 x 159.840 um, r22. Pin centres in um from the lower left corner (bit 0 to the top bit for a bus).
 
 ===================  ======  =====  =====  ====  ========================================  ======
 pin                  dir     edge   layer  bits  centre                                    pitch
@@ -121,12 +121,12 @@ points along each of these segments (``signoff/acq.toml``, power.sources).
 
 IR budget. The block's share is a static drop of 3% per rail at 1.25 times
 the peak workload's power inside the block, checked as 2.4% at the workload's
-own power (117.6 mW in r21, with 3.5 and 3 mW added to each macro). The
+own power (118.0 mW in r22, with 3.5 and 3 mW added to each macro). The
 package's and bump's drop come on top of that, so the top level must keep its
-own drop to the bumps within what remains of its budget. In r21 VSS drops
-1.80% and VDD 2.48% (17.4 mV) at an upper clock buffer beside the south macro
-row, over the block's share and open. The grid's straps, widths and pitches
-are given in the specification (Power grid).
+own drop to the bumps within what remains of its budget. In r22 VDD drops
+1.65% (11.6 mV, at the 128x64 macro ``u_fft_bank[1]``) and VSS 1.79%
+(12.5 mV, at the macro clock buffer ``clk_macro_8``). The grid's straps,
+widths and pitches are given in the specification (Power grid).
 
 Clocks and resets
 -----------------
@@ -192,7 +192,7 @@ and each stage's scan input takes the previous stage's inverted output, so
 every stage inverts: the flip-flop at position p (0 at ``scan_in``) holds the
 shifted bit inverted p times, and a chain of length L delivers at
 ``scan_out`` the bit shifted in L cycles earlier, inverted when L is odd. In
-r21 chains 0, 2, 5, 7, 8, 10, 12 (724) and 15 (82) pass bits unchanged, and
+r22 chains 0, 2, 5, 7, 8, 10, 12 (724) and 15 (82) pass bits unchanged, and
 the others (723 and 725) invert them. The chain file that the scan stage writes,
 ``reports/scan_chains.txt``, gives each chain's order and length; the
 functional mode holds ``scan_en`` at 0.
@@ -298,14 +298,17 @@ meant to catch are far larger: the clock port's driver counted into the clock
 arcs moves them by 11 ps at SS, and a model written without parasitics is off
 by up to 190 ps (Results).
 
-Results (r21)
+Results (r22)
 ~~~~~~~~~~~~~
 
-The views of r21, the committed ones, pass: ``CHECK VIEWS PASS: LEF, Liberty
-at SS, TT, FF and SDC of func, shift match the routed design``. At SS the
-SDC's derates move an arc by up to 31.0 ps (setup of ``sum_valid``), and with
-its ``BUFx2`` drivers as well by up to 42.0 ps (``scan_out[14]``). The
-conventions below were measured on r16 and hold for r21 with these figures.
+The views of r22, the committed ones, pass: ``CHECK VIEWS PASS: LEF, Liberty
+at SS, TT, FF and SDC of func, shift match the routed design``. The models'
+arcs equal the design's within 0.01 ps, except clock to output, which is at
+most 0.77 ps earlier in the model (``cfg_rdata[15]`` at SS), within that
+pin's wire delay. At SS the SDC's derates move an arc by up to 30.8 ps
+(setup of ``sum_valid``), and with its ``BUFx2`` drivers as well by up to
+43.2 ps (``scan_out[9]``). The conventions below were measured on r16 and
+hold for r22 with these figures.
 
 Results (r16)
 ~~~~~~~~~~~~~
@@ -352,18 +355,17 @@ Integration must not use the r16 views as written.
 Signed off and not
 ------------------
 
-The block is not signed off. Sign-off (``signoff run``) of the r21 layout
-fails two checks, which stand on the pending list: ``clocks``, where 18
-register clock pins of the ACS array see up to 66.9 ps of clock slew at TT
-against 60 ps, and ``ir``, where VDD drops 2.48% against 2.4% at one clock
-buffer. The other 27 checks pass. Setup holds at every corner in both modes
-(+19.0 ps at SS in ``func``) and hold by +4.1 ps at FF. DRC ran on 77 of the
-die's 384 windows; ASAP7 has no LVS deck (the metal and vias were traced) and
-no antenna rules. Timing through the SRAMs rests on typical-only views with a
-10% derate, so it is an estimate.
+The block is signed off. Sign-off (``signoff run``) of the r22 layout gives
+``SIGNOFF PASS`` with 29 checks passing and nothing pending, and every check
+of the project's own passes on the final design. Setup holds at every corner
+in both modes (+32.3 ps at SS in ``func``) and hold by +6.4 ps at FF. The
+clock slew is at most 42.7 ps at TT. DRC ran on 77 of the die's 384 windows;
+ASAP7 has no LVS deck (the metal and vias were traced) and no antenna rules.
+Timing through the SRAMs rests on typical-only views with a 10% derate, so
+it is an estimate, as are the macro power and the IR drop that rests on it.
 
 The committed LEF and Liberty models in ``views/`` are held by sign-off's
-``rebuilt`` check to the ones each run builds (it passed in r21), and by
+``rebuilt`` check to the ones each run builds (it passed in r22), and by
 ``make check_views`` to the routed design. Not covered by any check: the GDS
 against the LEF (sign-off's DRC and LVS read the GDS, not the abstract), the
 netlist against the Liberty's arcs beyond the ports, the shift mode's timing

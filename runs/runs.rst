@@ -34,6 +34,8 @@ r20    8a9b803  sign-off, fail    +23.6     0.0       +0.8       0         0    
                                                                                    7,584 macros
 r21    d0dc7b1  sign-off, fail    +19.0     0.0       +4.1       0         0      13,762 cells,   ``r21_signoff.rst``
                                                                                    7,584 macros
+r22    b41aa3a  sign-off, pass    +32.3     0.0       +6.4       0         0      13,790 cells,   ``r22_signoff_pass.rst``
+                                                                                   7,584 macros
 =====  =======  ================  ========  ========  =========  ========  =====  ==============  =====================================
 
 WNS and TNS are setup at SS in ``func`` and hold the worst hold slack, with

@@ -2,16 +2,16 @@ name,figure,value
 acq,bench_cycles_per_candidate,518
 acq,bench_fnav_cycles_per_candidate,516
 acq,bench_fnav_l5_cycles_per_candidate,518
-acq,cell_area_um2,13761.7
+acq,cell_area_um2,13790.3
 acq,core_area_um2,36615.6
 acq,die_area_um2,38323.2
 acq,excepted_endpoints,312
 acq,exceptions,7
-acq,hold_slack_ns,0.004108
+acq,hold_slack_ns,0.00643
 acq,max_delays_ns,1
 acq,period_ns,1.111
-acq,power_mw,117.585
-acq,setup_slack_ns,0.018974
+acq,power_mw,117.983
+acq,setup_slack_ns,0.032263
 acq,synth_cells,99171
 acq,timed_endpoints,45784
-acq,wire_length_um,481332
+acq,wire_length_um,481296

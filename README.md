@@ -14,51 +14,47 @@ Doppler bin and the peak power. It is one flat ASAP7 block at 900 MHz with
 
 ## Targets and results
 
-The block is not signed off. The whole sign-off of the run of record (r21)
-ends in `SIGNOFF FAIL` with 27 checks passing. Two checks fail and stand in
-`signoff/pending` with their figures and suspected causes: the clock slew at
-18 register pins of the ACS array (66.9 ps at TT against 60) and the static
-drop on VDD at one clock buffer (2.48% against 2.4%). Both passed in r20,
-which failed on a scan input's slew and on the four-state run instead; those
-two are fixed in r21. The project's own checks all pass on r21: the clock
-tree at SS, TT and FF, the views, the SLVT share, the scan shift and the
-four-state run of the final netlist.
+The block is signed off. The run of record, r22, is `make signoff` on a
+clean clone with an empty build folder at commit b41aa3a: `signoff run`
+ends in `SIGNOFF PASS` with 29 checks passing, and every check of the
+project's own passes on the final design (the clock tree at SS, TT and FF,
+the views, the SLVT share, the scan shift through all 16 chains and the
+four-state run). Release 1.0 is that design (doc/release.rst).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| setup, extracted | no violation, 1.111 ns at SS | func: SS +19.0 ps, TT +238.4 ps, FF +297.8 ps; shift: SS +669.3 ps | r21 | d0dc7b1 |
-| hold, extracted | no violation at SS and FF | SS +16.0 ps, TT +10.9 ps, FF +4.1 ps, in both modes | r21 | d0dc7b1 |
-| insertion delay, skew (own check) | 350 ps, 80 ps at every corner | SS 297.3 ps, 66.0 ps; TT 235.3 ps, 52.8 ps; FF 205.0 ps, 48.9 ps | r21 | d0dc7b1 |
-| clock slew | 60 ps at TT | 66.9 ps at 18 ACS register pins (fails, pending; r20 54.7 ps) | r21 | d0dc7b1 |
-| port skew | 55.6 ps | 19.2 ps | r21 | d0dc7b1 |
-| slew, capacitance | Liberty limits | pass at SS, TT and FF in both modes (one scan input at 333 ps in r20, fixed) | r21 | d0dc7b1 |
-| global route, detailed route | no overflow, clean | 0 overflow; 0 violations | r21 | d0dc7b1 |
-| DRC, LVS, antennas | clean | DRC clean on 77 of 384 windows; LVS by metal and vias (no LVS deck for ASAP7); ASAP7 has no antenna rules | r21 | d0dc7b1 |
-| power at the workload | | 117.6 mW at TT: 76.8 mW macros, 40.8 mW logic (8.0 clock, 14.3 sequential, 18.5 combinational), 1.8 mW leakage | r21 | d0dc7b1 |
-| static IR at the workload's power | 2.4% per rail (3% at 1.25 times) | VDD 2.48% (fails, pending; r20 1.65%), VSS 1.80% | r21 | d0dc7b1 |
+| setup, extracted | no violation, 1.111 ns at SS | func: SS +32.3 ps, TT +246.7 ps, FF +311.6 ps; shift: SS +670.4 ps | r22 | b41aa3a |
+| hold, extracted | no violation at SS and FF | SS +16.3 ps, TT +10.6 ps, FF +6.4 ps, in both modes | r22 | b41aa3a |
+| insertion delay, skew (own check) | 350 ps, 80 ps at every corner | SS 278.9 ps, 45.1 ps; TT 220.8 ps, 37.4 ps; FF 192.2 ps, 37.0 ps | r22 | b41aa3a |
+| clock slew | 60 ps at TT | 42.7 ps (r21: 66.9 ps at 18 ACS register pins) | r22 | b41aa3a |
+| port skew | 55.6 ps | 15.5 ps | r22 | b41aa3a |
+| slew, capacitance | Liberty limits | pass at SS, TT and FF in both modes | r22 | b41aa3a |
+| global route, detailed route | no overflow, clean | 0 overflow; 0 violations | r22 | b41aa3a |
+| DRC, LVS, antennas | clean | DRC clean on 77 of 384 windows; LVS by metal and vias (no LVS deck for ASAP7); ASAP7 has no antenna rules | r22 | b41aa3a |
+| power at the workload | | 118.0 mW at TT: 76.8 mW macros, 41.2 mW logic (8.3 clock, 14.3 sequential, 18.5 combinational), 1.8 mW leakage | r22 | b41aa3a |
+| static IR at the workload's power | 2.4% per rail (3% at 1.25 times) | VDD 1.65% (r21: 2.48%), VSS 1.79% | r22 | b41aa3a |
 | static IR, grid only, 1.25 times the power | 3% per rail | VDD 2.13%, VSS 1.95% | r18 | 8255f9b |
-| throughput | at most 520 cycles per candidate | workload 518; F/NAV pages in rotation 516; F/NAV with L5 pages loading 518 | r21 | d0dc7b1 |
-| interleaved candidates | about 1,100 cycles per candidate | 1,097 | r21 | d0dc7b1 |
-| cells | 100,000 at most, synthesized (50,000 planned) | 99,171 synthesized, 107,015 placed with tree, repair and hold buffers (about twice the plan) | r21 | d0dc7b1 |
-| outline | 239.76 x 159.84 um, fixed at RTL freeze | 239.76 x 159.84 um; utilization 56.10% at the floorplan, 58.7% routed | r21 | d0dc7b1 |
-| SLVT share | at most 32% of cells | 21.59% | r21 | d0dc7b1 |
-| scan | 16 chains, one on reg_clk, shift through every chain | 16 chains, shift through every chain passes on the final netlist | r21 | d0dc7b1 |
-| four-state simulation | no unknown control output after reset | passes on the final netlist (failed in r20, fixed in the RTL) | r21 | d0dc7b1 |
-| bench on the RTL | every run passes | 12 runs, 16 items | r21 | d0dc7b1 |
-| line and branch coverage | 90% | 99.29% of lines, 98.73% of branches | r21 | d0dc7b1 |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | r21 | d0dc7b1 |
-| gate simulation | every run on both netlists, MBIST included | 24 of 24 | r21 | d0dc7b1 |
-| equivalence, crossings | pass | pass on the final netlist | r21 | d0dc7b1 |
-| hand-off views | checked against the routed design | `check_views` passes on LEF, Liberty at SS, TT and FF and the SDC of both modes; sign-off's `rebuilt` holds the committed LEF and Liberty | r21 | d0dc7b1 |
-| continuous integration | about 20 minutes | 25 minutes from a clean clone | r15 | ebfa906 |
+| throughput | at most 520 cycles per candidate | workload 518; F/NAV pages in rotation 516; F/NAV with L5 pages loading 518 | r22 | b41aa3a |
+| interleaved candidates | about 1,100 cycles per candidate | 1,097 | r22 | b41aa3a |
+| cells | 100,000 at most, synthesized (50,000 planned) | 99,171 synthesized, 107,384 placed with tree, repair and hold buffers (about twice the plan) | r22 | b41aa3a |
+| outline | 239.76 x 159.84 um, fixed at RTL freeze | 239.76 x 159.84 um; utilization 56.10% at the floorplan, 58.8% routed | r22 | b41aa3a |
+| SLVT share | at most 32% of cells | 21.73% (23,339 of 107,384 cells) | r22 | b41aa3a |
+| scan | 16 chains, one on reg_clk, shift through every chain | 16 chains, shift through every chain passes on the final netlist | r22 | b41aa3a |
+| four-state simulation | no unknown control output after reset | passes on the final netlist | r22 | b41aa3a |
+| bench on the RTL | every run passes | 12 runs, 16 items | r22 | b41aa3a |
+| line and branch coverage | 90% | 99.29% of lines, 98.73% of branches | r22 | b41aa3a |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | r22 | b41aa3a |
+| gate simulation | every run on both netlists, MBIST included | 24 of 24 | r22 | b41aa3a |
+| equivalence, crossings | pass | pass on the final netlist | r22 | b41aa3a |
+| hand-off views | checked against the routed design | `check_views` passes on LEF, Liberty at SS, TT and FF and the SDC of both modes; sign-off's `rebuilt` holds the committed LEF and Liberty | r22 | b41aa3a |
+| continuous integration | about 20 minutes | 25 minutes from a clean clone (28 minutes at bfc2b27 with a layout run beside it) | r15 | ebfa906 |
 
-r21 is the run of record: `make signoff SIGNOFF_FLAGS=--record` on a
-clean clone with an empty build folder, at commit d0dc7b1. The runs are
-recorded in `runs/runs.rst`. The picture shows its final layout: macros in
+The runs are recorded in `runs/runs.rst`, and r22's record is
+`runs/r22_signoff_pass.rst`. The picture shows its final layout: macros in
 grey, the input stage blue, the ACS array red, the trace-back orange, the
 wipe olive, the FFT green, the result output purple and the register port
 pink. The peak-case IR maps of each rail are `runs/img/ir_VDD.png` and
-`runs/img/ir_VSS.png` (r21), and the grid's straps, pitches and widths are
+`runs/img/ir_VSS.png` (r22), and the grid's straps, pitches and widths are
 in the specification (Power grid).
 
 ## RTL freeze
@@ -79,32 +75,31 @@ The outline stays the one fixed at freeze.
 
 ## Open items
 
-- Clock slew at TT is 66.9 ps against 60 at 18 register pins of the ACS
-  array (`acq:clocks:slew/*`, r21). r20 read 54.7 ps with 42 hold buffers;
-  r21 has 1,497 from the routing stage's 20 ps hold margin, which is the
-  suspected cause.
-- Static drop on VDD is 2.48% against 2.4% at one upper clock buffer beside
-  the south macro row (`acq:ir:drop/VDD`, r21). The same grid read 1.65% in
-  r20. VSS reads 1.80%.
-- Hold at FF is +4.1 ps (r21), a thin margin after a 20 ps repair margin at
-  global route.
-- The design has about twice the planned 50,000 cells (99,171 synthesized,
-  r21), 1% under the specification's ceiling of 100,000. No function was cut.
-- The logic draws 40.8 mW at the workload against the 20 mW of the plan
-  (r21). The grid is sized for sign-off's 117.6 mW, which adds 3.5 and 3 mW
-  to each macro's own power.
-- Release 1.0 is not made, no tag is set and `signoff run --release` was not
-  run, since the block is not signed off.
-- The DRC deck runs on 77 of the die's 384 windows, drawn at random.
+Nothing is pending for sign-off. These are the leftovers, each with its
+reason:
+
+- The macros' Liberty views are typical only, so timing through the macros,
+  the macro power and the IR drop that rests on it are estimates.
+- The DRC deck runs on 77 of the die's 384 windows, drawn at random, as
+  sign-off runs it.
+- Four mutants survive (runs, r17): the mask of the last decode beat, the
+  reset term of the decode's page intake, the load of the symbol fetch's
+  word count, and the reload of the wipe's last word.
 - Continuous integration takes about 25 minutes against the 20 it aims at.
   Global placement is 15 to 18 minutes of it, nearly all in the timing-driven
   placement; the first placement, which places the pins, takes 25 s, and a
   trial without routability-driven placement was no faster.
-- The macros' Liberty views are typical only, so every figure that rests on
-  them is an estimate.
-- Four mutants survive (runs, r17): the mask of the last decode beat, the
-  reset term of the decode's page intake, the load of the symbol fetch's
-  word count, and the reload of the wipe's last word.
+- Hold at FF is +6.4 ps (r22). The tree and routing stages added 4,394 and
+  5,457 hold buffers for it; why the routing stage needed more than in r21
+  (1,497) was not analysed.
+- The clock ECO's resize and reroute path did not run in r22, since no leaf
+  was over its threshold. It was tried on r22's routed database with two
+  leaves listed by hand (runs, r22).
+- The design has about twice the planned 50,000 cells (99,171 synthesized,
+  r22), 1% under the specification's ceiling of 100,000. No function was cut.
+- The logic draws 41.2 mW at the workload against the 20 mW of the plan
+  (r22). The grid is sized for sign-off's 118.0 mW, which adds 3.5 and 3 mW
+  to each macro's own power.
 - The stage cycles of an interleaved page are measured by the unit bench and
   the design, not by the top-level bench, whose rate runs use no output
   backpressure. A register write in the same cycle as a step 0 beat cannot be
