@@ -46,7 +46,8 @@ R10       IR drop: 2.3 W/mm2 over the die and 5 to 11     high      M8 and M9 si
           W/mm2 over the macros, with half the bumps per            times the expected peak with the bump pads as    IR run with the bump sources: 2.68% on VSS
           rail, miss 2.4% with a stock-style grid.                  the only sources; FFT banks near a bump of each  with the first grid (r16), 1.65% and 1.79%
                                                                     net; strap pitch kept over the ACS region. M8    with the grid resized from the measured
-                                                                    and M9 resized from the measured current (r18).  current (r20)
+                                                                    and M9 resized from the measured current (r18).  current and the rails beside the macros
+                                                                                                                     fed (r22)
 R11       ``sum_ready`` computed from the presented tag   high      Every stream and register port is registered at  early constraint run in CI; placed timing
           is a port-to-port path with 128 ps of budget.             the boundary, with a skid buffer on the input.   of the port paths
 R12       Sampling ``cfg_wdata`` in ``clk`` flip-flops    high      The command is captured in ``reg_clk``           early constraint run in CI (crossing
@@ -54,9 +55,9 @@ R12       Sampling ``cfg_wdata`` in ``clk`` flip-flops    high      The command 
           register misses the 1.0 ns crossing bound.                is loaded in ``reg_clk`` on the synchronized     final netlist passes (runs, r16)
                                                                     acknowledge.
 R13       Clock gates were missing from the insertion     medium    Only the trunk is placed by hand, and the tree   insertion and skew script on the routed
-          and skew budgets (30 to 97 ps an ICG at SS).              builder balances everything below it, gates      database at SS, TT and FF (runs, r20):
-                                                                    included: 260 ps tree, 60 ps gate stage.         279.7 ps and 49.3 ps at SS, 194.5 and
-                                                                                                                     42.9 ps at FF, pass
+          and skew budgets (30 to 97 ps an ICG at SS).              builder balances everything below it, gates      database at SS, TT and FF (runs, r22):
+                                                                    included: 260 ps tree, 60 ps gate stage.         278.9 ps and 45.1 ps at SS, 192.2 and
+                                                                                                                     37.0 ps at FF, pass
 C1        The halved phase estimate jumps by 180          high      Each candidate keeps its last rotation angle;    bench run ``drift``; the case generator
           degrees inside a page when the double angle               of the two half angles the one within 90         checks the decoded bits against the
           wraps, so part of a page is inverted.                     degrees of it is used, across pages too.         transmitted ones under a drifting phase
