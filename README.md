@@ -47,7 +47,7 @@ four-state run). Release 1.0 is that design (doc/release.rst).
 | gate simulation | every run on both netlists, MBIST included | 24 of 24 | r22 | b41aa3a |
 | equivalence, crossings | pass | pass on the final netlist | r22 | b41aa3a |
 | hand-off views | checked against the routed design | `check_views` passes on LEF, Liberty at SS, TT and FF and the SDC of both modes; sign-off's `rebuilt` holds the committed LEF and Liberty | r22 | b41aa3a |
-| continuous integration | about 20 minutes | 25 minutes from a clean clone (28 minutes at bfc2b27 with a layout run beside it) | r15 | ebfa906 |
+| continuous integration | about 20 minutes | 28 minutes for `.ci/run` on a clean clone with an empty home, with a layout run beside it (25 minutes alone, r15) | CI | bfc2b27 |
 
 The runs are recorded in `runs/runs.rst`, and r22's record is
 `runs/r22_signoff_pass.rst`. The picture shows its final layout: macros in
