@@ -365,8 +365,9 @@ The legalizer keeps every cell outside a group out of that group's region,
 so the leaf buffers of the ACS array join its group before each
 legalization. Left outside, they stood 8 to 21 um from their registers and
 read up to 66.9 ps of clock slew (runs, r21 and r22). Every leaf is checked
-again on its global route against 50 ps at TT, and a clock ECO on the routed
-database gives a stronger driver to any leaf over 55 ps on extracted wires.
+again on its global route against 50 ps at TT. A clock ECO on the routed
+database lists any leaf over 55 ps on extracted wires and gives it a stronger
+driver; its reroute is not yet usable (runs, r22).
 
 Power grid
 ----------

@@ -85,7 +85,30 @@ margin, and the tree stage 4,394, with 1,786 single-register delay buffers
 +6.4 ps. Why the hold repair needed more buffers with the ACS leaves moved
 inside their region was not analysed.
 
+Release run
+-----------
+
+``signoff run --release`` on the same build at 77a0189 (documents only
+after b41aa3a) gave ``SIGNOFF PASS acq: 30 passed``, its ``record`` check
+holding 18 figures to the ones this run wrote (``excerpts/r22_release.txt``).
+
+Clock ECO trial
+---------------
+
+The clock ECO did nothing in this run, since no leaf was over 55 ps. To try
+its path, ``flow/eco_clock.tcl`` ran on a copy of this run's
+``5_eco_names.odb`` with two FFT leaves listed by hand (46.5 and 45.4 ps at
+global route). It resized both drivers from ``BUFx8`` to ``BUFx12f``,
+legalized them alone, refilled the rows and started the detailed route,
+which read 60 violations after its first pass and 47 after its second, and
+then stopped 33 minutes in::
+
+  [ERROR DRT-1231] Pin u_sum_in/u_soft_symbol/stage_keep\[0\]\[1\]$_SDFF_PP0_/SI does not have access point
+
+That register is in the input stage, far from both resized buffers, so the
+router met a pin of a net that the ECO had not touched. The ECO path is
+therefore not usable as it stood in this run.
+
 Not checked: the DRC deck ran on 77 of the 384 windows, and the macros'
 views are typical only, so timing through them and the macro power are
-estimates. The clock ECO's resize and reroute path did not run in this
-run, since no leaf was over its threshold.
+estimates.

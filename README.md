@@ -19,7 +19,7 @@ clean clone with an empty build folder at commit b41aa3a: `signoff run`
 ends in `SIGNOFF PASS` with 29 checks passing, and every check of the
 project's own passes on the final design (the clock tree at SS, TT and FF,
 the views, the SLVT share, the scan shift through all 16 chains and the
-four-state run). Release 1.0 is that design (doc/release.rst).
+four-state run). Release 1.0, tagged `v1.0`, is that design (doc/release.rst).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -93,8 +93,9 @@ reason:
   5,457 hold buffers for it; why the routing stage needed more than in r21
   (1,497) was not analysed.
 - The clock ECO's resize and reroute path did not run in r22, since no leaf
-  was over its threshold. It was tried on r22's routed database with two
-  leaves listed by hand (runs, r22).
+  was over its threshold. Tried on r22's routed database with two leaves
+  listed by hand, its detailed route stopped with DRT-1231 at a pin of a net
+  that the ECO had not touched (runs, r22), so that path is not usable yet.
 - The design has about twice the planned 50,000 cells (99,171 synthesized,
   r22), 1% under the specification's ceiling of 100,000. No function was cut.
 - The logic draws 41.2 mW at the workload against the 20 mW of the plan
