@@ -109,6 +109,14 @@ That register is in the input stage, far from both resized buffers, so the
 router met a pin of a net that the ECO had not touched. The ECO path is
 therefore not usable as it stood in this run.
 
+A second trial, after the release, wrapped the detailed route in a retry
+that reads the reported pin from the stage's log, takes the wires off that
+pin's net and routes again. The error carries only its number
+(``DRT-1231``), and the line with the pin was not yet in the log file when
+the script read it, so the retry found no pin and the stage stopped the same
+way after 29 minutes. That change was not kept. The next attempt needs the
+pin from the router itself, or the retry in a new session.
+
 Not checked: the DRC deck ran on 77 of the 384 windows, and the macros'
 views are typical only, so timing through them and the macro power are
 estimates.

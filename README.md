@@ -96,6 +96,8 @@ reason:
   was over its threshold. Tried on r22's routed database with two leaves
   listed by hand, its detailed route stopped with DRT-1231 at a pin of a net
   that the ECO had not touched (runs, r22), so that path is not usable yet.
+  A retry that reads the pin back from the stage's log did not find it
+  there at the time of the error and was not kept.
 - The design has about twice the planned 50,000 cells (99,171 synthesized,
   r22), 1% under the specification's ceiling of 100,000. No function was cut.
 - The logic draws 41.2 mW at the workload against the 20 mW of the plan
