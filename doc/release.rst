@@ -5,8 +5,9 @@ Release 1.0 of Imstel-ACQ is the commit tagged ``v1.0``. Its design files
 (RTL, constraints, flow and sign-off configuration) are those of commit
 b41aa3a, and the commits after it up to the tag change only documents and
 run records. The run of record is r22: ``make views`` and ``make signoff``
-on a clean clone with an empty build folder, whose layout stages ran at
-bfc2b27 and whose sign-off step ran at b41aa3a (runs, r22).
+on a clean clone with an empty build folder, whose stages ran at 9b8d5a3
+(synthesis to scan) and bfc2b27 (clock tree onwards), and whose sign-off
+step ran at b41aa3a (runs, r22).
 
 Sign-off
 --------
