@@ -45,7 +45,9 @@ routing stage time                     3,639 s                 4,260 s
 Causes and fixes
 ----------------
 
-Clock slew. The tree stage showed the cause: the leaf buffer of
+Clock slew. The tree stage showed the cause, read on a rebuild of r21's
+stages at f3e7fb7 (flow files unchanged since r21; its tree stage log gave
+r21's 53.5 ps at the worst ACS leaf): the leaf buffer of
 ``clknet_leaf_2_u_survivor/u_acs_array/metric_clk`` stood at (109.7,
 59.4) um, below the ACS region's lower edge at 59.92 um, while its 30
 registers lay between 72.5 and 84.9 um. All 24 leaf buffers of the ACS array
