@@ -61,4 +61,4 @@ Leftovers
 - Four mutants survive (runs, r17).
 - Continuous integration takes about 25 minutes against the 20 it aims at.
 - The clock ECO on the routed database did nothing in r22, and a trial of
-  its resize and reroute path stopped in detailed routing (runs, r22).
+  its resize and reroute path stopped in detailed routing (runs, r23).

@@ -367,7 +367,7 @@ legalization. Left outside, they stood 8 to 21 um from their registers and
 read up to 66.9 ps of clock slew (runs, r21 and r22). Every leaf is checked
 again on its global route against 50 ps at TT. A clock ECO on the routed
 database lists any leaf over 55 ps on extracted wires and gives it a stronger
-driver; its reroute is not yet usable (runs, r22).
+driver; its reroute is not yet usable (runs, r23).
 
 Power grid
 ----------

@@ -36,6 +36,7 @@ r21    d0dc7b1  sign-off, fail    +19.0     0.0       +4.1       0         0    
                                                                                    7,584 macros
 r22    b41aa3a  sign-off, pass    +32.3     0.0       +6.4       0         0      13,790 cells,   ``r22_signoff_pass.rst``
                                                                                    7,584 macros
+r23    73ad1c2  ECO, stopped      --        --        --         --        47     --              ``r23_clock_eco_trial.rst``
 =====  =======  ================  ========  ========  =========  ========  =====  ==============  =====================================
 
 WNS and TNS are setup at SS in ``func`` and hold the worst hold slack, with
@@ -46,3 +47,5 @@ from r12 on it is the router's final count, and the sign-off's deck passed. r08 
 r18 and r19 ran on r16's placement and routing: r18 rebuilt only the power
 grid and judged its IR drop with sign-off's own check, and r19 rebuilt the
 clock tree and judged it at global route, before that stage's repair.
+r23 ran the clock ECO on a copy of r22's database, and its DRC figure is the
+router's count when it stopped.
