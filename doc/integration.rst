@@ -128,6 +128,55 @@ own drop to the bumps within what remains of its budget. In r22 VDD drops
 (12.5 mV, at the macro clock buffer ``clk_macro_8``). The grid's straps,
 widths and pitches are given in the specification (Power grid).
 
+IR maps (r24)
+~~~~~~~~~~~~~
+
+``runs/img/ir_VDD.png`` and ``runs/img/ir_VSS.png`` map the static drop of
+each rail in r24, from the node voltages that sign-off's ir check wrote. The
+drop was computed at the workload's power of TBD(r24) mW, which includes
+3.5 mW for each 256x64 and 3 mW for each 128x64 macro, at the typical corner
+(0.7 V) and with the grid fed at the bumps only. Both maps are drawn alike:
+
+- The colour scale runs from 0 mV (blue) to 16.8 mV (red), the
+  specification's 2.4% of 0.7 V, and is the same for both rails. A bin above
+  it would be magenta.
+- Each 3 um square bin, counted from the die's origin, shows the worst drop of
+  the nodes on the lowest layer it holds. That is an M1 rail in the core and a
+  macro's own M4 supply stripe over a macro. A bin without a node is grey.
+- The frame is the die outline, 239.76 x 159.84 um with its origin at the
+  lower left corner, with ticks every 20 um on both axes.
+- Each bump is drawn as its 20 um pad at the centre given in the table above,
+  VDD with a solid outline and VSS with a dashed one, and the feed points of
+  sign-off are dots on the pad.
+- A ring marks the worst point of the rail, the cell or macro pin at which
+  sign-off reports it, and its drop and coordinates are written beside it and
+  under the map.
+
+The bump centres are derived from sign-off's feed points (power.sources), not
+typed into the script. Points of one net that lie within 20 um of each other
+belong to one pad, six of them, three along each of two straps 10 um apart.
+The pad's centre is midway between its outer points in y. In x it lies 2.5 um
+east of the midpoint of the two straps for VDD and 2.5 um west of it for VSS,
+because a VDD pad's straps run 7.5 um west and 2.5 um east of its centre and a
+VSS pad's 2.5 um west and 7.5 um east. A centre that is not a site of its net
+on the 50 um bump grid stops the script, so the maps cannot show bumps that
+differ from the table.
+
+======  ============  ==============  ===============  ==============
+rail    worst drop    share of 0.7 V  at (x, y), um    instance
+======  ============  ==============  ===============  ==============
+VDD     TBD(r24) mV   TBD(r24)%       TBD(r24)         TBD(r24)
+VSS     TBD(r24) mV   TBD(r24)%       TBD(r24)         TBD(r24)
+======  ============  ==============  ===============  ==============
+
+The maps are drawn by ``scripts/ir_picture.py`` with the Python standard
+library only, by ``make ir_pictures IR_RUN=r24`` after the sign-off run
+(``IR_DIR=FOLDER/ir`` when sign-off wrote to ``--out FOLDER``). The script
+prints each rail's worst point with its instance, and fails with a message on
+a missing or empty voltage file, a header without the layer, location or
+voltage columns, a row it cannot read, a node outside the die, or feed points
+that give no bump site.
+
 Clocks and resets
 -----------------
 
