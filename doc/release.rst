@@ -1,10 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 of Imstel-ACQ is the commit tagged ``v1.0``. Its design files
-(RTL, constraints, flow and sign-off configuration) are those of commit
-b41aa3a, and the commits after it up to the tag change only documents and
-run records. The run of record is r22: ``make views`` and ``make signoff``
+Release 1.0 of Imstel-ACQ is commit c9639eb. Its design files (RTL,
+constraints, flow and sign-off configuration) are those of commit b41aa3a,
+and the commits after it up to c9639eb change only documents and run
+records. The run of record is r22: ``make views`` and ``make signoff``
 on a clean clone with an empty build folder, whose stages ran at 9b8d5a3
 (synthesis to scan) and bfc2b27 (clock tree onwards), and whose sign-off
 step ran at b41aa3a (runs, r22).

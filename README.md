@@ -19,7 +19,7 @@ clean clone with an empty build folder at commit b41aa3a: `signoff run`
 ends in `SIGNOFF PASS` with 29 checks passing, and every check of the
 project's own passes on the final design (the clock tree at SS, TT and FF,
 the views, the SLVT share, the scan shift through all 16 chains and the
-four-state run). Release 1.0, tagged `v1.0`, is that design (doc/release.rst).
+four-state run). Release 1.0, commit c9639eb, is that design (doc/release.rst).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
