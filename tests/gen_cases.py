@@ -904,6 +904,26 @@ def case_galileo_rate():
     write_case("fnav_l5", schedule, outcome, writes, register_values(block))
 
 
+# Interleaved pages for the stage cycles at the ports: an I/NAV and an F/NAV
+# page alone, then two F/NAV and two I/NAV pages back to back on candidates
+# of different symbol banks. The counters are cleared and the phases start
+# again, so the case does not depend on the one run before it.
+def case_stages():
+    transmitter = Transmitter(1500)
+    types = [1, 2, 2, 1, 0, 0, 2, 1]
+    galileo = [1, 1, 1, 1, 0, 0, 1, 1]
+    writes = [(model.REG_PAGE_COUNT, 0), (model.REG_DROP_COUNT, 0), (model.REG_CAND_CLEAR, 0xFF),
+              (model.REG_CAND_MODE, cand_mode(types, galileo))]
+    pages = [(0, 30, 1), (1, 100, -2), (2, 170, 2), (6, 250, -1), (3, 320, 3), (7, 45, 0.5)]
+    plans = [transmitter.galileo_page(c, galileo_kind(types[c]), phase=phase, doppler=bin_,
+                                      wander=0.2)
+             for c, phase, bin_ in pages]
+    schedule = sequential(plans)
+    block, outcome = execute("stages", schedule, writes)
+    assert len(outcome.pages) == 6
+    write_case("stages", schedule, outcome, writes, register_values(block))
+
+
 # UNIT VECTORS
 
 def unit_acs():
@@ -991,6 +1011,7 @@ def main():
     case_mbist()
     case_galileo()
     case_galileo_rate()
+    case_stages()
     unit_acs()
     unit_fft()
 
