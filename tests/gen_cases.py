@@ -1,6 +1,7 @@
 """Writes the bench and unit cases in tests/cases/ from the reference model in model/acq_model.py."""
 
 import argparse
+import copy
 import math
 import random
 import sys
@@ -924,6 +925,57 @@ def case_stages():
     write_case("stages", schedule, outcome, writes, register_values(block))
 
 
+# Noise pages of one candidate for the CAND_MODE sweep. The bench moves a
+# write of the new value across each page's step 0 and takes either type, so
+# every page has its records under the old type and then under the new one.
+# The last three pages follow a core reset each, which clears the phases.
+def case_mode_sweep():
+    transmitter = Transmitter(1600)
+    candidate = 5
+    old = 0
+    new = cand_mode([1 if c == candidate else 0 for c in range(8)],
+                    [1 if c == candidate else 0 for c in range(8)])
+    block = model.AcqModel()
+    records = []
+    truth = []
+    beats = []
+
+    def both_types(plan, state):
+        nonlocal records
+        for mode, type_code in ((old, 0), (new, 1)):
+            trial = copy.deepcopy(state)
+            trial.write(model.REG_CAND_MODE, mode)
+            page = model.run(plan.beats, model=trial).pages[0]
+            assert page.interleave == type_code
+            records += page.records
+            truth.append((Plan(candidate, plan.number, 120, [], mode >> candidate & 1, None, None,
+                               False, [], interleave=type_code), []))
+
+    for _ in range(16):
+        plan = transmitter.noise_page(candidate, 120)
+        beats += plan.beats
+        both_types(plan, block)
+        model.run(plan.beats, model=block)
+    block.write(model.REG_CAND_MODE, new)
+    registers = register_values(block)
+    for _ in range(3):
+        plan = transmitter.noise_page(candidate, 120)
+        beats += plan.beats
+        both_types(plan, model.AcqModel())
+
+    TRUTH["mode_sweep"] = truth
+    write_hex(CASES / "mode_sweep.beats.hex", [tag << 64 | data for tag, data in beats], 20)
+    write_hex(CASES / "mode_sweep.expect.hex",
+              [beat.first << 65 | beat.last << 64 | beat.data for beat in records], 17)
+    write_hex(CASES / "mode_sweep.cfg.hex", [model.REG_CAND_MODE << 32 | old], 10)
+    write_hex(CASES / "mode_sweep.writes.hex", [model.REG_CAND_MODE << 32 | new], 18)
+    write_hex(CASES / "mode_sweep.regs.hex",
+              [address << 32 | value for address, value in registers], 10)
+    write_hex(CASES / "mode_sweep.truth.hex", truth_entries("mode_sweep"), 16)
+    SUMMARY.append(("mode_sweep", len(beats), len(beats) // 120, len(records)))
+    CHECKS["mode_sweep"] = [0, 0, 0]
+
+
 # UNIT VECTORS
 
 def unit_acs():
@@ -1012,6 +1064,7 @@ def main():
     case_galileo()
     case_galileo_rate()
     case_stages()
+    case_mode_sweep()
     unit_acs()
     unit_fft()
 
