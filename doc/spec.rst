@@ -60,6 +60,40 @@ when the trace-back ends: 390 cycles for an F/NAV page. The FFT still sets
 the rate, so interleaved pages in rotation complete a candidate every 520
 cycles or less.
 
+At the ports the stages of one page show only together. We hold the bench's
+intervals to sums of the stage figures, with the input's 26 cycles from a beat
+to its symbol word and up to 8 cycles for the result output to put a record's
+header on the port:
+
+* From the accept of the last beat of a page that finds every stage idle to
+  its decode header, the page passes the end of the input (26), the decode
+  (L + 16), the trace-back stage (L + W + 16) and the result output (8), so
+  at most 2L + W + 66 cycles.
+* To its Doppler header the FFT adds 520, so at most 2L + W + 586 cycles.
+* Two pages of candidates on different symbol banks, sent back to back, have
+  their decode records at most L + W + 16 cycles apart, because the
+  trace-back stage is the slowest of the first three and the second page's
+  FFT bank is free.
+
+=================================  =====================  =====================
+interval                           I/NAV, L = W = 120     F/NAV, L = 244, W = 128
+=================================  =====================  =====================
+last beat to decode header         426                    682
+last beat to Doppler header        946                    1,202
+decode records, back to back       256                    390
+=================================  =====================  =====================
+
+The bench on branch bench at commit b653131 (run ``interleave``) measures 283
+and 531 cycles to the decode header, 245 and 377 between the decode records,
+and 1,020 and 1,268 to the Doppler header. The Doppler figures miss by 74 and
+66 cycles. The Doppler header follows the decode header by 737 cycles for
+both types, where the rest of the trace-back stage (at most W + 16, since the
+trace-back itself takes L), the FFT and the output allow W + 544 (664 and
+672). In ``acq_peak`` the offset is interpolated (neighbour reads, squares
+and a divide) after the last FFT pass, outside the stage's 520 cycles. That
+work overlaps the next page's FFT, so the rate holds. The RTL is not changed
+for it, and the bench lists both checks as misses.
+
 Sizing parameter. ``ACS_BUTTERFLIES`` is 32, one trellis step a cycle. At 16
 a step takes two cycles, the metrics of the first half-step are held in a
 staging register and all 64 are written at the end of the second cycle, and a

@@ -42,6 +42,9 @@ four-state run). Release 1.0, tagged `v1.0`, is that design (doc/release.rst).
 | scan | 16 chains, one on reg_clk, shift through every chain | 16 chains, shift through every chain passes on the final netlist | r22 | b41aa3a |
 | four-state simulation | no unknown control output after reset | passes on the final netlist | r22 | b41aa3a |
 | bench on the RTL | every run passes | 12 runs, 16 items | r22 | b41aa3a |
+| interleaved stages at the ports | decode records of pages back to back at most L + W + 16 apart (256 I/NAV, 390 F/NAV); a lone page's last beat to its decode header 426 and 682, to its Doppler header 946 and 1,202 | 245 and 377; 283 and 531; 1,020 and 1,268 (listed miss) | bench on branch bench | b653131 |
+| throughput with `res_ready` low 1 cycle in 4 | at most 520 cycles per candidate | 518 | bench on branch bench | b653131 |
+| `CAND_MODE` write against a step 0 | a step 0 in the cycle of the write keeps the old type, later ones take the new | free-running write: old type to offset 3, new from offset 4 after the capture edge; write waiting under a core reset: the step 0 of its cycle takes the new type (listed miss) | bench on branch bench | b653131 |
 | line and branch coverage | 90% | 99.29% of lines, 98.73% of branches | r22 | b41aa3a |
 | mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | r22 | b41aa3a |
 | gate simulation | every run on both netlists, MBIST included | 24 of 24 | r22 | b41aa3a |
@@ -103,10 +106,25 @@ reason:
 - The logic draws 41.2 mW at the workload against the 20 mW of the plan
   (r22). The grid is sized for sign-off's 118.0 mW, which adds 3.5 and 3 mW
   to each macro's own power.
-- The stage cycles of an interleaved page are measured by the unit bench and
-  the design, not by the top-level bench, whose rate runs use no output
-  backpressure. A register write in the same cycle as a step 0 beat cannot be
-  placed from the ports, so that case is specified but not tested.
+- The bench lists three misses of the released RTL (bench on branch bench at
+  commit b653131). A listed check prints `BENCH MISS` with its figure and
+  leaves the run passing, and it fails the run once it is met.
+  - `inav_doppler_latency` and `fnav_doppler_latency` (run `interleave`): an
+    interleaved page alone reaches its Doppler header 1,020 (I/NAV) and 1,268
+    (F/NAV) cycles after its last beat, against 946 and 1,202 from the stage
+    figures (specification, Candidate pipeline). The peak search interpolates
+    the offset after the last FFT pass. The rate is not affected.
+  - `same_cycle_step0` (run `regs_mbist`): a `CAND_MODE` write raised under a
+    core reset lands in the first cycle after it, in which the block also takes
+    its first beat. A step 0 taken in that cycle gets the new type, where the
+    interface (Register map) keeps the old one. The input stage samples
+    `CAND_MODE` when the beat leaves its skid register, a cycle after the
+    accept. Away from a reset the ports do not show the cycle in which a write
+    lands, so the sweep of a free-running write checks only that the type
+    changes once, between neighbouring offsets, and never before the request
+    has passed its synchronizer.
+- The rate under output backpressure is measured with `res_ready` low in one
+  cycle of every four, not with longer bursts.
 
 ## Using the repository
 
