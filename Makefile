@@ -275,3 +275,10 @@ unit_fetch:
 	  > $(UNIT_DIR).fetch.log 2>&1 || { tail $(UNIT_DIR).fetch.log; exit 1; }
 	$(UNIT_DIR)/fetch/Vfetch_unit_tb | tee $(UNIT_DIR)/fetch.out | grep -q "^BENCH PASS"
 	@grep "^page\|^BENCH" $(UNIT_DIR)/fetch.out
+
+# MUTANT PROOFS
+# The mutants that no bench run can kill, proved to change no output, with mutants that the bench kills
+# shown to fail the same proofs. They run outside CI, in about ten minutes.
+.PHONY: mutant_proofs
+mutant_proofs:
+	$(MAKE) -C tests/formal

@@ -1,0 +1,19 @@
+// Clock gate cell for the proofs, since Yosys does not read the primitive of the kit's own model.
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable = ENA || SE;
+    end
+  end
+
+  assign GCLK = CLK && enable;
+
+endmodule
