@@ -278,7 +278,7 @@ unit_fetch:
 
 # MUTANT PROOFS
 # The mutants that no bench run can kill, proved to change no output, with mutants that the bench kills
-# shown to fail the same proofs. They run outside CI, in about ten minutes.
+# shown to fail the same proofs. They run outside CI, in about nine minutes at two jobs.
 .PHONY: mutant_proofs
 mutant_proofs:
 	$(MAKE) -C tests/formal

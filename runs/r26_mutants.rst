@@ -1,0 +1,138 @@
+r26: the four surviving mutants
+===============================
+
+The mutant check on the released sources (commit 30f95b0), read at the start
+of r26, catches 28 of the
+30 mutants drawn over all modules and 18 of the 20 in control logic, against
+bars of 26 and 14::
+
+  PASS  mutants      2 of 2 items passed, 184 s
+    note: survivor 2 (all): rtl/acq_result_out.sv:87: u_result_out.record_len[1] stuck at 1 in '6'(i) < record_len[5:0]' ...
+    note: survivor 11 (all): rtl/acq_survivor.sv:61: u_survivor.rst_q stuck at 0 in '!rst_q', in the logic of u_sum_in.page_ready
+    note: survivor 95 (control): rtl/acq_symbol_fetch.sv:79: u_survivor.u_symbol_fetch.page_take stuck at 0 ... word_count
+    note: survivor 106 (control): rtl/acq_wipe.sv:144: u_wipe.start inverted as the condition of 'if (start) begin' ... last_word
+
+The command's own proofs were undecided after their time limit. In r26 we
+proved three of the survivors equivalent to the design with sby, and showed
+that the fourth is a real fault that the check's start state hides. The bench
+and the draw are unchanged.
+
+Proofs
+------
+
+``make mutant_proofs`` runs ``tests/formal``. ``mutate.py`` writes a copy of
+``rtl/`` into ``build/formal`` with one mutant applied, and each ``.sby`` file
+compares that copy with the design (a miter of two instances on the same
+inputs, every output asserted equal) or proves a rule of one unit. Every
+proof starts from zeros, as the command's own proofs do, with ``scan_en`` held
+at 0 as the ``[[inserted]]`` table of the sign-off configuration holds it. The
+macros are outside the units, so their pins are compared as outputs and their
+read data are free inputs.
+
+A proof at unit level assumes something about the unit's inputs only where a
+second proof shows it on the unit that drives them, so each chain below ends
+at the block's ports:
+
+* ``acq_result_out`` mask (survivor 2). The miter assumes that a decode
+  record offered by the trace-back has a length of at most 512 and no 1 above
+  step L-1. ``trace_rules.sby`` proves that on ``acq_traceback``, assuming
+  lengths of 16 to 512 on its input, ``length_rules.sby`` proves that range on
+  ``acq_survivor``'s output from the same range on its input, and proves the
+  range on ``acq_sum_in``'s output with no assumption. The mask and the
+  trace-back's clear of the record are each redundant while the other is
+  there.
+* ``acq_survivor`` reset in ``page_ready`` (survivor 11). The survivor miter
+  shows every output equal, except ``page_ready`` while the registered reset
+  is high. The ``acq_sum_in`` miter gives each copy its own ``page_ready``,
+  equal outside that reset cycle, and shows every output equal. Both units
+  take ``unit_rst`` and register it once, as the miters do. A page taken in
+  the reset cycle only loads ``word_count``, ``last_step`` and
+  ``row_address`` of the fetch, and the next page loads them again.
+* ``acq_wipe`` ``last_word`` (survivor 106). The miter assumes the three rules
+  of the hand-off from the trace-back: ``wipe_valid`` is low in the first
+  cycle, ``wipe_len`` does not change in a cycle in which ``wipe_valid`` is
+  high, and ``wipe_valid`` stays high until ``wipe_ready`` unless a reset
+  intervenes. ``trace_rules.sby`` proves them on ``acq_traceback`` with no
+  assumption.
+
+The trace-back passes its gated clock to the re-encoder, so its proofs model
+the clock gate's latch and run with two clock phases per cycle. The survivor
+and input-stage miters read each gated flip-flop as one on ``clk`` with the
+gate's enable, which the latch makes exact. The decode record rule and the
+survivor miter need invariants of their own (a shift count tied to the read
+counter, and the list of registers that may differ), which sby proves by
+induction together with the property.
+
+Each set-up is also run on a mutant that the bench kills, and must fail. The
+survivor miter fails on survivor 95 as well. The bench check on a scratch copy
+with each of these mutants (r26)::
+
+  result_out_polarity  FAIL bench 6 of 16   decode record 0 of workload, beat 0: ... data 0000000018080001
+  traceback_busy       FAIL bench 7 of 16   decode record 0 of phases, beat 0: ... data 000000000803d011
+  traceback_length     FAIL bench 6 of 16   decode record 0 of workload, beat 0: ... data 000000000807e001
+  survivor_length      FAIL bench 7 of 16   decode record 1 of phases, beat 0: ... data 00000000080bd011
+  sum_in_short         FAIL bench 15 of 16  decode record 2 of drops, beat 0: ... data 0000000010f03c31
+  sum_in_owner         FAIL bench 15 of 16  watchdog: test drops still running after 120000 clk cycles
+  fetch_word_done      FAIL bench 6 of 16   decode record 0 of workload, beat 1: ... data 8549148549123eb3
+  wipe_bank_busy       FAIL bench 6 of 16   watchdog: test workload still running after 60000 clk cycles
+
+``traceback_length`` (the record's length less 8), ``survivor_length`` (bit 9
+of the length set) and ``sum_in_short`` (no page too short) are our own. The
+others follow mutants 29, 100, 94, 102 and 14 of the command's draw, 29 as an
+inverted load of ``record_polarity``.
+
+Survivor 95
+-----------
+
+``word_count`` has no reset and is loaded only when a page is taken, so the
+mutant keeps its power-up value and the reads of a page stop when the word
+index reaches it. The bench check starts from zeros, where every page waits
+for a word that is never read. The mutant check starts its runs from all ones
+(``+verilator+rand+reset+1``), where 127 words are more than a page of 512
+steps ever reads (64 and at most two ahead). The extra reads are refused when
+the input writes and only fill the word buffer, which the next page empties.
+The bench of the same scratch copy, run both ways (r26)::
+
+  bench check, zeros    FAIL bench 6 of 16  watchdog: test workload still running after 60000 clk cycles
+                                            (4098 of 12288 beats sent, 0 of 24 decode and 0 of 24 Doppler records)
+  +test=lengths, zeros     BENCH FAIL  watchdog: test lengths still running after 120000 clk cycles
+  +test=lengths, ones      BENCH PASS
+  +test=workload, ones     BENCH PASS
+
+No test can change a power-up value, so the check cannot catch this mutant
+with any bench. A proof of equivalence is not possible either: the survivor
+miter fails at step 1 from zeros (``sym_re`` differs). With all ones loaded
+into both copies' ``word_count`` it fails at step 1 on its own list of
+registers that may differ, and a search for a differing output from that
+start did not end in the six minutes we gave it. It stays a survivor, and the
+check's bars allow for it.
+
+Results
+-------
+
+Times are sby's, from the last run of ``make mutant_proofs`` (r26).
+
+==========  =======================  =============================  ==================================  ======
+mutant      change                   result                         proof or test                       time
+==========  =======================  =============================  ==================================  ======
+2           ``record_len[1]`` stuck  equivalent                     ``result.sby`` mask, with           48 s
+            at 1 in ``dec_mask``                                    ``trace_rules.sby`` bits and
+                                                                    ``length_rules.sby``
+11          ``rst_q`` stuck at 0 in  equivalent                     ``survivor.sby`` ready_reset and    62 s,
+            ``page_ready``                                          ``sum_in.sby`` ready_reset          136 s
+95          ``word_count`` never     survivor, a fault that the     bench check from zeros fails,       --
+            loaded                   all-ones start hides           and the miter fails at step 1
+106         ``last_word`` loaded     equivalent                     ``wipe.sby`` last_word, with        38 s
+            when ``start`` is low                                   ``trace_rules.sby`` window
+==========  =======================  =============================  ==================================  ======
+
+Every control task failed as it must, the decode record rule on
+``traceback_length`` with the rule alone at step 37. ``make mutant_proofs``
+ended with ``mutant proofs: all 19 tasks ended as expected`` after 510 s at
+two jobs, from an empty build folder. The bench check on the unchanged
+sources passes (16 of 16 items, 29 s, 518 cycles per candidate).
+
+Not run: the mutant check itself, since neither the bench nor the draw
+changed, so it still reads 28 of 30 and 18 of 20. The proofs cover a start
+from zeros only, and the trace-back proofs are the only ones that model the
+clock gate's latch.
