@@ -133,16 +133,18 @@ IR maps (r24)
 
 ``runs/img/ir_VDD.png`` and ``runs/img/ir_VSS.png`` map the static drop of
 each rail in r24, from the node voltages that sign-off's ir check wrote. The
-drop was computed at the workload's power of TBD(r24) mW, which includes
+drop was computed at the workload's power of 117.98 mW, which includes
 3.5 mW for each 256x64 and 3 mW for each 128x64 macro, at the typical corner
-(0.7 V) and with the grid fed at the bumps only. Both maps are drawn alike:
+(0.7 V) and with the grid fed at the bumps only. The specification's 3% at
+1.25 times that power is 2.4% (16.8 mV) at it. Both maps are drawn alike:
 
 - The colour scale runs from 0 mV (blue) to 16.8 mV (red), the
   specification's 2.4% of 0.7 V, and is the same for both rails. A bin above
   it would be magenta.
 - Each 3 um square bin, counted from the die's origin, shows the worst drop of
-  the nodes on the lowest layer it holds. That is an M1 rail in the core and a
-  macro's own M4 supply stripe over a macro. A bin without a node is grey.
+  the nodes on the lowest layer in the file. In r24 every node is on M1, at
+  the cells' rails and at the macros' supply pins, so the areas of the
+  macros are grey (no node) apart from the squares of their pins.
 - The frame is the die outline, 239.76 x 159.84 um with its origin at the
   lower left corner, with ticks every 20 um on both axes.
 - Each bump is drawn as its 20 um pad at the centre given in the table above,
@@ -162,12 +164,12 @@ VSS pad's 2.5 um west and 7.5 um east. A centre that is not a site of its net
 on the 50 um bump grid stops the script, so the maps cannot show bumps that
 differ from the table.
 
-======  ============  ==============  ===============  ==============
-rail    worst drop    share of 0.7 V  at (x, y), um    instance
-======  ============  ==============  ===============  ==============
-VDD     TBD(r24) mV   TBD(r24)%       TBD(r24)         TBD(r24)
-VSS     TBD(r24) mV   TBD(r24)%       TBD(r24)         TBD(r24)
-======  ============  ==============  ===============  ==============
+======  ==========  ==============  ================  ===================
+rail    worst drop  share of 0.7 V  at (x, y), um     instance
+======  ==========  ==============  ================  ===================
+VDD     11.58 mV    1.65%           (199.98, 141.02)  ``u_fft_bank[1]``
+VSS     12.52 mV    1.79%           (28.40, 157.68)   ``clk_macro_8``
+======  ==========  ==============  ================  ===================
 
 The maps are drawn by ``scripts/ir_picture.py`` with the Python standard
 library only, by ``make ir_pictures IR_RUN=r24`` after the sign-off run
