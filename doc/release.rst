@@ -1,3 +1,58 @@
+Release 1.0.1
+=============
+
+Release 1.0.1 changes the testbench, the run records and the pictures, and
+no design file. RTL, constraints, flow and sign-off configuration are those
+of b41aa3a, so the layout of r22 stays the layout of record, and r24 rebuilt
+it from a clean clone of 30f95b0 to the same figures (runs, r24).
+
+What changed
+------------
+
+- The top-level bench measures the stage cycles of an interleaved page from
+  the ports (run ``interleave``), the rate with ``res_ready`` low in one cycle
+  of four (run ``galileo_rate``), and a ``CAND_MODE`` write swept over the
+  step 0 beat of a page, with a cover point of the same-cycle case (run
+  ``regs_mbist``). Two of these checks miss on the released RTL and are
+  listed below. The runs stay twelve, and every earlier check is kept.
+- The four mutants that survive are answered in runs, r26: three are proved
+  equivalent to the design with sby (``make mutant_proofs``, outside CI),
+  and the fourth stays a survivor, with its reason shown.
+- The hold buffers of the run of record are read in runs, r25.
+- The IR maps of both rails are redrawn from r24's node voltages with their
+  scale in mV, bins, outline, bumps and worst point, and the integration
+  notes give their caption.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` on the r24 build with the new bench
+gives ``SIGNOFF PASS acq: 29 passed; not applicable: frozen, antenna, levels,
+faults, record``, and every check of the project's own passes.
+``signoff run --release`` on the same build gives ``SIGNOFF PASS acq: 30
+passed; not applicable: frozen, antenna, levels, faults``, with the 25
+figures of ``runs/signoff.csv`` as recorded. Gate simulation runs the new
+bench on the synthesized and the final netlist (24 of 24), and the mutant
+check catches 28 of 30 and 18 of 20 in control logic (runs, r24).
+
+Listed misses
+-------------
+
+These checks of the new bench fail on the released RTL. Each prints
+``BENCH MISS`` with its figure, leaves its run passing, and fails the run
+once the RTL meets it, so the list cannot go stale. A fix of either comes as
+a functional ECO in a release of its own.
+
+- A lone interleaved page reaches its Doppler header 1,020 (I/NAV) and
+  1,268 (F/NAV) cycles after its last beat, against 946 and 1,202 from the
+  stage figures of the specification (Candidate pipeline). The peak search
+  interpolates the offset after the last FFT pass, outside the FFT's 520
+  cycles. The rate is not affected, since that work overlaps the next FFT.
+- A ``CAND_MODE`` write that lands in the first cycle after a core reset,
+  in which the block also takes its first beat, gives a step 0 of that cycle
+  the new type, where the interface (Register map) keeps the old one. The
+  input stage samples ``CAND_MODE`` a cycle after the accept.
+
 Release 1.0
 ===========
 

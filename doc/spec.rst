@@ -83,7 +83,7 @@ last beat to Doppler header        946                    1,202
 decode records, back to back       256                    390
 =================================  =====================  =====================
 
-The bench on branch bench at commit b653131 (run ``interleave``) measures 283
+The bench of r24 (run ``interleave``) measures 283
 and 531 cycles to the decode header, 245 and 377 between the decode records,
 and 1,020 and 1,268 to the Doppler header. The Doppler figures miss by 74 and
 66 cycles. The Doppler header follows the decode header by 737 cycles for

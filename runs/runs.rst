@@ -37,6 +37,10 @@ r21    d0dc7b1  sign-off, fail    +19.0     0.0       +4.1       0         0    
 r22    b41aa3a  sign-off, pass    +32.3     0.0       +6.4       0         0      13,790 cells,   ``r22_signoff_pass.rst``
                                                                                    7,584 macros
 r23    73ad1c2  ECO, stopped      --        --        --         --        47     --              ``r23_clock_eco_trial.rst``
+r24    d5c501f  sign-off, pass    +32.3     0.0       +6.4       0         0      13,790 cells,   ``r24_release_1_0_1.rst``
+                                                                                   7,584 macros
+R25ROW
+r26    9727058  mutants           --        --        --         --        --     --              ``r26_mutants.rst``
 =====  =======  ================  ========  ========  =========  ========  =====  ==============  =====================================
 
 WNS and TNS are setup at SS in ``func`` and hold the worst hold slack, with
@@ -48,4 +52,7 @@ r18 and r19 ran on r16's placement and routing: r18 rebuilt only the power
 grid and judged its IR drop with sign-off's own check, and r19 rebuilt the
 clock tree and judged it at global route, before that stage's repair.
 r23 ran the clock ECO on a copy of r22's database, and its DRC figure is the
-router's count when it stopped.
+router's count when it stopped. r24 rebuilt r22's design from a clean clone
+of 30f95b0 and ran its sign-off at d5c501f with the renewed bench. r25 read
+r24's hold buffers on reruns of its tree and routing stages, and r26 the
+surviving mutants.

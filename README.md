@@ -15,11 +15,18 @@ Doppler bin and the peak power. It is one flat ASAP7 block at 900 MHz with
 ## Targets and results
 
 The block is signed off. The run of record, r22, is `make signoff` on a
-clean clone with an empty build folder at commit b41aa3a: `signoff run`
-ends in `SIGNOFF PASS` with 29 checks passing, and every check of the
-project's own passes on the final design (the clock tree at SS, TT and FF,
-the views, the SLVT share, the scan shift through all 16 chains and the
-four-state run). Release 1.0, commit c9639eb, is that design (doc/release.rst).
+clean clone with an empty build folder at commit b41aa3a, and r24 repeated it
+to the figure from a clean clone of 30f95b0, with the renewed bench of
+release 1.0.1 in its sign-off step. `signoff run` ends in `SIGNOFF PASS`
+with 29 checks passing, and `signoff run --release` with 30, since it also
+compares the recorded figures (25 of 25). Every check of the project's own passes
+on the final design (the clock tree at SS, TT and FF, the views, the SLVT
+share, the scan shift through all 16 chains and the four-state run). The
+bench lists two misses of the specification, given under open items. Release
+1.0 is commit c9639eb and release 1.0.1 its bench and records on the same
+design files (doc/release.rst). A full build, `make signoff` from an empty
+build folder, takes about 2 h 45 min on a 15-core machine (r24: stages 2 h
+10 min, of which routing 76 min, and sign-off 35 min).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -41,13 +48,13 @@ four-state run). Release 1.0, commit c9639eb, is that design (doc/release.rst).
 | SLVT share | at most 32% of cells | 21.73% (23,339 of 107,384 cells) | r22 | b41aa3a |
 | scan | 16 chains, one on reg_clk, shift through every chain | 16 chains, shift through every chain passes on the final netlist | r22 | b41aa3a |
 | four-state simulation | no unknown control output after reset | passes on the final netlist | r22 | b41aa3a |
-| bench on the RTL | every run passes | 12 runs, 16 items | r22 | b41aa3a |
-| interleaved stages at the ports | decode records of pages back to back at most L + W + 16 apart (256 I/NAV, 390 F/NAV); a lone page's last beat to its decode header 426 and 682, to its Doppler header 946 and 1,202 | 245 and 377; 283 and 531; 1,020 and 1,268 (listed miss) | bench on branch bench | b653131 |
-| throughput with `res_ready` low 1 cycle in 4 | at most 520 cycles per candidate | 518 | bench on branch bench | b653131 |
-| `CAND_MODE` write against a step 0 | a step 0 in the cycle of the write keeps the old type, later ones take the new | free-running write: old type to offset 3, new from offset 4 after the capture edge; write waiting under a core reset: the step 0 of its cycle takes the new type (listed miss) | bench on branch bench | b653131 |
-| line and branch coverage | 90% | 99.29% of lines, 98.73% of branches | r22 | b41aa3a |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | r22 | b41aa3a |
-| gate simulation | every run on both netlists, MBIST included | 24 of 24 | r22 | b41aa3a |
+| bench on the RTL | every run passes | 12 runs, 16 items, two checks listed as misses | r24 | d5c501f |
+| interleaved stages at the ports | decode records of pages back to back at most L + W + 16 apart (256 I/NAV, 390 F/NAV); a lone page's last beat to its decode header 426 and 682, to its Doppler header 946 and 1,202 | 245 and 377; 283 and 531; 1,020 and 1,268 (listed miss) | r24 | d5c501f |
+| throughput with `res_ready` low 1 cycle in 4 | at most 520 cycles per candidate | 518 | r24 | d5c501f |
+| `CAND_MODE` write against a step 0 | a step 0 in the cycle of the write keeps the old type, later ones take the new | free-running write: old type to offset 3, new from offset 4 after the capture edge; write landing with the first beat after a core reset: its step 0 takes the new type (listed miss) | r24 | d5c501f |
+| line and branch coverage | 90% | 99.29% of lines, 98.73% of branches | r24 | d5c501f |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20; of the four survivors three are proved equivalent and one is hidden by the check's start state (runs, r26) | r24, r26 | d5c501f |
+| gate simulation | every run on both netlists, MBIST included | 24 of 24 | r24 | d5c501f |
 | equivalence, crossings | pass | pass on the final netlist | r22 | b41aa3a |
 | hand-off views | checked against the routed design | `check_views` passes on LEF, Liberty at SS, TT and FF and the SDC of both modes; sign-off's `rebuilt` holds the committed LEF and Liberty | r22 | b41aa3a |
 | continuous integration | about 20 minutes | 28 minutes for `.ci/run` on a clean clone with an empty home, with a layout run beside it (25 minutes alone, r15) | CI | bfc2b27 |
@@ -85,16 +92,21 @@ reason:
   the macro power and the IR drop that rests on it are estimates.
 - The DRC deck runs on 77 of the die's 384 windows, drawn at random, as
   sign-off runs it.
-- Four mutants survive (runs, r17): the mask of the last decode beat, the
-  reset term of the decode's page intake, the load of the symbol fetch's
-  word count, and the reload of the wipe's last word.
+- Four mutants survive the mutant check (runs, r26). Three of them (the mask
+  of the last decode beat, the reset term of the decode's page intake and
+  the reload of the wipe's last word) are proved equivalent to the design by
+  `make mutant_proofs`, from a start of zeros. The fourth, the load of the
+  symbol fetch's word count, hangs the decode from a start of zeros, as the
+  bench check shows, but the mutant check starts its runs from all ones, where
+  the count of 127 is never reached, so no test can catch it there.
 - Continuous integration takes about 25 minutes against the 20 it aims at.
   Global placement is 15 to 18 minutes of it, nearly all in the timing-driven
   placement; the first placement, which places the pins, takes 25 s, and a
   trial without routability-driven placement was no faster.
-- Hold at FF is +6.4 ps (r22). The tree and routing stages added 4,394 and
-  5,457 hold buffers for it; why the routing stage needed more than in r21
-  (1,497) was not analysed.
+- Hold at FF is +6.4 ps (r22, r24). The tree and routing stages added 4,394
+  and 5,457 hold buffers, about 9% of the placed cells. Where they are and why
+  is read in runs, r25, which ends with the changes that it points to. No
+  layout change is made in release 1.0.1.
 - The clock ECO's resize and reroute path did not run in r22, since no leaf
   was over its threshold. Tried on r22's routed database with two leaves
   listed by hand, its detailed route stopped with DRT-1231 at a pin of a net
@@ -106,8 +118,7 @@ reason:
 - The logic draws 41.2 mW at the workload against the 20 mW of the plan
   (r22). The grid is sized for sign-off's 118.0 mW, which adds 3.5 and 3 mW
   to each macro's own power.
-- The bench lists three misses of the released RTL (bench on branch bench at
-  commit b653131). A listed check prints `BENCH MISS` with its figure and
+- The bench lists three checks as misses of the released RTL (r24, d5c501f). A listed check prints `BENCH MISS` with its figure and
   leaves the run passing, and it fails the run once it is met.
   - `inav_doppler_latency` and `fnav_doppler_latency` (run `interleave`): an
     interleaved page alone reaches its Doppler header 1,020 (I/NAV) and 1,268
@@ -124,7 +135,9 @@ reason:
     changes once, between neighbouring offsets, and never before the request
     has passed its synchronizer.
 - The rate under output backpressure is measured with `res_ready` low in one
-  cycle of every four, not with longer bursts.
+  cycle of every four, not with longer bursts. A trial with bursts of 32 low
+  cycles in every 128, not kept, read 519 cycles per candidate on average with
+  one spacing of 550.
 
 ## Using the repository
 
@@ -149,11 +162,13 @@ about 25 minutes, of which global placement is 15 to 18 minutes.
 | `make ir_grid` | static IR of the grid alone at 1.25 times the expected peak power |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+| `make mutant_proofs` | the sby proofs that three surviving mutants change no output, each also shown failing on a mutant that the bench kills (outside CI, about 9 minutes) |
 | `make unit` | the unit benches of the ACS array (at 32 and 16 butterflies), the FFT, the input group and the decode's symbol fetch |
 
 Tools the project needs: the `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD,
-Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
+Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3, and SymbiYosys
+with its ABC engine for the mutant proofs.
 
 ## Layout of the repository
 
@@ -162,7 +177,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `rtl/` | SystemVerilog, one module per file, top `acq` |
 | `tb/` | the top-level testbench and unit benches |
 | `model/` | the reference model and the model of the FFT-bank macro |
-| `tests/` | the case generator and its cases |
+| `tests/` | the case generators and their cases, and the mutant proofs in `tests/formal/` |
 | `flow/` | constraints and the flow's stages |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, and the pending list while an item is open |
