@@ -47,8 +47,10 @@ final      249       245
 all        --        7,828
 =========  ========  ========
 
-The stages took 2 h 10 min in all (route 76 min), and the sign-off step about
-35 min more (``signoff run`` 1,111 s, then the project's own checks).
+The stages took 2 h 10 min in all (route 76 min), and the sign-off step
+57 min more (``signoff run`` 1,111 s, then the project's own checks, of which
+``check_views`` took most). The own checks' lines are in
+``runs/excerpts/r24_signoff.txt``.
 
 Sign-off with the renewed bench
 -------------------------------

@@ -25,8 +25,9 @@ share, the scan shift through all 16 chains and the four-state run). The
 bench lists two misses of the specification, given under open items. Release
 1.0 is commit c9639eb and release 1.0.1 its bench and records on the same
 design files (doc/release.rst). A full build, `make signoff` from an empty
-build folder, takes about 2 h 45 min on a 15-core machine (r24: stages 2 h
-10 min, of which routing 76 min, and sign-off 35 min).
+build folder, takes about 3 h 10 min on a 15-core machine (r24: stages 2 h
+10 min, of which routing 76 min, and the sign-off step 57 min, of which
+`signoff run` 19 min).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -57,7 +58,7 @@ build folder, takes about 2 h 45 min on a 15-core machine (r24: stages 2 h
 | gate simulation | every run on both netlists, MBIST included | 24 of 24 | r24 | d5c501f |
 | equivalence, crossings | pass | pass on the final netlist | r22 | b41aa3a |
 | hand-off views | checked against the routed design | `check_views` passes on LEF, Liberty at SS, TT and FF and the SDC of both modes; sign-off's `rebuilt` holds the committed LEF and Liberty | r22 | b41aa3a |
-| continuous integration | about 20 minutes | 28 minutes for `.ci/run` on a clean clone with an empty home, with a layout run beside it (25 minutes alone, r15) | CI | bfc2b27 |
+| continuous integration | about 20 minutes | 29.5 minutes for `.ci/run` on a clean clone with an empty home, with sign-off checks and hold analysis running beside it (25 minutes alone, r15) | CI | 8b5876f |
 
 The runs are recorded in `runs/runs.rst`, and r22's record is
 `runs/r22_signoff_pass.rst`. The picture shows its final layout: macros in
