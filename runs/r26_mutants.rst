@@ -132,7 +132,8 @@ ended with ``mutant proofs: all 19 tasks ended as expected`` after 510 s at
 two jobs, from an empty build folder. The bench check on the unchanged
 sources passes (16 of 16 items, 29 s, 518 cycles per candidate).
 
-Not run: the mutant check itself, since neither the bench nor the draw
-changed, so it still reads 28 of 30 and 18 of 20. The proofs cover a start
+The mutant check was not run again in r26. It ran in r24's sign-off with the
+renewed bench of release 1.0.1 and read 28 of 30 and 18 of 20, with the same
+four survivors. The proofs cover a start
 from zeros only, and the trace-back proofs are the only ones that model the
 clock gate's latch.
