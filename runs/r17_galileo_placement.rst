@@ -1,5 +1,5 @@
 r17: Galileo interleaving placed on the fixed outline
-====================================================
+=====================================================
 
 The Galileo block interleaving (review findings C3 and G1) adds a symbol
 fetch with eight 64-bit row registers to the decode, a page sign buffer of

@@ -1,5 +1,5 @@
 r20: whole sign-off of the Galileo RTL, two misses
-=================================================
+==================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty build
 folder: the stages were built at 2bdbf97 and the views, pending list and

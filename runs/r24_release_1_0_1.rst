@@ -73,20 +73,20 @@ release run on the same build compares all of them::
 The renewed bench keeps twelve runs. The new cases are folded into runs that
 were there:
 
-======================================  ===============  ============================================
-case                                    run              r24
-======================================  ===============  ============================================
-decode records of interleaved pages     ``interleave``   245 cycles (I/NAV, bound 256), 377 (F/NAV,
-back to back                                             bound 390)
-last beat to decode header, page alone  ``interleave``   283 (bound 426), 531 (bound 682)
-last beat to Doppler header, page       ``interleave``   1,020 (bound 946), 1,268 (bound 1,202),
-alone                                                    listed misses
-``res_ready`` low 1 cycle in 4          ``galileo_rate`` 518 cycles per candidate (bound 520)
-``CAND_MODE`` write swept over a step   ``regs_mbist``   old type up to offset 3, new from offset 4;
-0, 16 offsets                                            same-cycle cover 2
-``CAND_MODE`` write landing with the    ``regs_mbist``   new type taken, listed miss
+======================================  ================  ============================================
+case                                    run               r24
+======================================  ================  ============================================
+decode records of interleaved pages     ``interleave``    245 cycles (I/NAV, bound 256), 377 (F/NAV,
+back to back                                              bound 390)
+last beat to decode header, page alone  ``interleave``    283 (bound 426), 531 (bound 682)
+last beat to Doppler header, page       ``interleave``    1,020 (bound 946), 1,268 (bound 1,202),
+alone                                                     listed misses
+``res_ready`` low 1 cycle in 4          ``galileo_rate``  518 cycles per candidate (bound 520)
+``CAND_MODE`` write swept over a step   ``regs_mbist``    old type up to offset 3, new from offset 4;
+0, 16 offsets                                             same-cycle cover 2
+``CAND_MODE`` write landing with the    ``regs_mbist``    new type taken, listed miss
 first beat after a core reset
-======================================  ===============  ============================================
+======================================  ================  ============================================
 
 Coverage stays at 99.29% of lines and 98.73% of branches, and the mutant check
 catches 28 of 30 and 18 of 20 in control logic, with the same four survivors

@@ -39,7 +39,8 @@ r22    b41aa3a  sign-off, pass    +32.3     0.0       +6.4       0         0    
 r23    73ad1c2  ECO, stopped      --        --        --         --        47     --              ``r23_clock_eco_trial.rst``
 r24    d5c501f  sign-off, pass    +32.3     0.0       +6.4       0         0      13,790 cells,   ``r24_release_1_0_1.rst``
                                                                                    7,584 macros
-R25ROW
+r25    2f824c1  hold buffers      --        --        +6.4       --        --     9,851 hold      ``r25_hold_buffers.rst``
+                                                                                   buffers
 r26    9727058  mutants           --        --        --         --        --     --              ``r26_mutants.rst``
 =====  =======  ================  ========  ========  =========  ========  =====  ==============  =====================================
 

@@ -160,7 +160,7 @@ proc c_set_false_path {side args} {
   foreach a $from { foreach b $to { record $side false_path $kind [label $a] [label $b] } }
 }
 
-# The signoff helper that flow/acq.sdc sources: a clock's mean arrival stands for a reference pin.
+# The signoff procedures that flow/acq.sdc sources: a clock's mean arrival stands for a reference pin.
 proc c_source {side file} {
   if {$file ne "/opt/signoff/sdc.tcl"} {
     record $side unparsed "source $file"

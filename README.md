@@ -105,9 +105,14 @@ reason:
   placement; the first placement, which places the pins, takes 25 s, and a
   trial without routability-driven placement was no faster.
 - Hold at FF is +6.4 ps (r22, r24). The tree and routing stages added 4,394
-  and 5,457 hold buffers, about 9% of the placed cells. Where they are and why
-  is read in runs, r25, which ends with the changes that it points to. No
-  layout change is made in release 1.0.1.
+  and 5,457 hold buffers, about 9% of the placed cells, 86% of them on scan
+  hops. Read in runs, r25: the routing stage's buffers are the 5 ps between
+  its 20 ps margin and the tree stage's 15 ps, and sign-off's worst hold is a
+  scan hop between two clock branches, which the margin does not cover. The
+  changes that r25 points to (a routing margin of 15 ps with 20 ps kept on
+  hops between branches, chains stitched within each branch, delay cells for
+  hold, fewer single-register delay buffers) are estimates and were not built.
+  No layout change is made in release 1.0.1.
 - The clock ECO's resize and reroute path did not run in r22, since no leaf
   was over its threshold. Tried on r22's routed database with two leaves
   listed by hand, its detailed route stopped with DRT-1231 at a pin of a net
