@@ -1,8 +1,9 @@
 Release 1.0.1
 =============
 
-Release 1.0.1 changes the testbench, the run records and the pictures, and
-no design file. RTL, constraints, flow and sign-off configuration are those
+Release 1.0.1 of Imstel-ACQ is commit cc8f62b. It changes the testbench,
+the run records and the pictures, and no design file; the commits after it
+change only documents. RTL, constraints, flow and sign-off configuration are those
 of b41aa3a, so the layout of r22 stays the layout of record, and r24 rebuilt
 it from a clean clone of 30f95b0 to the same figures (runs, r24).
 

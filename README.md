@@ -23,8 +23,8 @@ compares the recorded figures (25 of 25). Every check of the project's own passe
 on the final design (the clock tree at SS, TT and FF, the views, the SLVT
 share, the scan shift through all 16 chains and the four-state run). The
 bench lists two misses of the specification, given under open items. Release
-1.0 is commit c9639eb and release 1.0.1 its bench and records on the same
-design files (doc/release.rst). A full build, `make signoff` from an empty
+1.0 is commit c9639eb, and release 1.0.1, commit cc8f62b, adds its bench and
+records on the same design files (doc/release.rst). A full build, `make signoff` from an empty
 build folder, takes about 3 h 10 min on a 15-core machine (r24: stages 2 h
 10 min, of which routing 76 min, and the sign-off step 57 min, of which
 `signoff run` 19 min).
