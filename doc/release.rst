@@ -16,9 +16,10 @@ What changed
   step 0 beat of a page, with a cover point of the same-cycle case (run
   ``regs_mbist``). Two of these checks miss on the released RTL and are
   listed below. The runs stay twelve, and every earlier check is kept.
-- The four mutants that survive are answered in runs, r26: three are proved
+- The four mutants that survive are answered in runs, r26: two are proved
   equivalent to the design with sby (``make mutant_proofs``, outside CI),
-  and the fourth stays a survivor, with its reason shown.
+  a third was proved in r26 but its proof did not repeat in r27 and counts
+  as undecided, and the fourth stays a survivor, with its reason shown.
 - The hold buffers of the run of record are read in runs, r25.
 - The IR maps of both rails are redrawn from r24's node voltages with their
   scale in mV, bins, outline, bumps and worst point, and the integration

@@ -14,7 +14,8 @@ bars of 26 and 14::
 
 The command's own proofs were undecided after their time limit. In r26 we
 proved three of the survivors equivalent to the design with sby, and showed
-that the fourth is a real fault that the check's start state hides. The bench
+that the fourth is a real fault that the check's start state hides. One of the
+three proofs did not repeat in r27 (Repeat, below). The bench
 and the draw are unchanged.
 
 Proofs
@@ -137,3 +138,24 @@ renewed bench of release 1.0.1 and read 28 of 30 and 18 of 20, with the same
 four survivors. The proofs cover a start
 from zeros only, and the trace-back proofs are the only ones that model the
 clock gate's latch.
+
+Repeat (r27)
+------------
+
+``make mutant_proofs`` on a clean clone of 2e9d28b did not repeat r26. 17
+of the 19 tasks ended as expected, but ``sum_in.sby`` ready_reset, the second
+half of survivor 11's proof, ended undecided at its 1,800 s limit, and the
+make stopped there, so the owner task did not run::
+
+  [build/formal/sum_in_ready_reset] engine_0: Timing out on output 10 in frame 30 (retrying in next anytime pass).
+  [build/formal/sum_in_ready_reset] summary: engine_0 (abc pdr) did not return a status
+  [build/formal/sum_in_ready_reset] DONE (TIMEOUT, rc=8)
+  make: *** [Makefile:284: mutant_proofs] Error 2
+
+The model that sby gave ABC was the same file as in r26 (equal checksums of
+``design_aiger.aig``), and r26 proved it in 136 s. ABC's ``pdr`` gives up on
+an output after a time limit and tries it again later, so its course depends
+on how fast the machine runs, and in r27 other runs shared the machine. The
+equivalence of survivor 11 therefore rests on one run, and we count it as
+undecided until the proof repeats. Survivors 2 and 106 repeated, and so did
+every control task that ran.

@@ -42,6 +42,8 @@ r24    d5c501f  sign-off, pass    +32.3     0.0       +6.4       0         0    
 r25    2f824c1  hold buffers      --        --        +6.4       --        --     9,851 hold      ``r25_hold_buffers.rst``
                                                                                    buffers
 r26    9727058  mutants           --        --        --         --        --     --              ``r26_mutants.rst``
+r27    2e9d28b  mutant proofs,    --        --        --         --        --     --              ``r26_mutants.rst``
+                undecided
 =====  =======  ================  ========  ========  =========  ========  =====  ==============  =====================================
 
 WNS and TNS are setup at SS in ``func`` and hold the worst hold slack, with
@@ -55,5 +57,5 @@ clock tree and judged it at global route, before that stage's repair.
 r23 ran the clock ECO on a copy of r22's database, and its DRC figure is the
 router's count when it stopped. r24 rebuilt r22's design from a clean clone
 of 30f95b0 and ran its sign-off at d5c501f with the renewed bench. r25 read
-r24's hold buffers on reruns of its tree and routing stages, and r26 the
-surviving mutants.
+r24's hold buffers on reruns of its tree and routing stages, r26 the
+surviving mutants, and r27 repeated r26's proofs.
