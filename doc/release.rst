@@ -31,6 +31,8 @@ Sign-off
 ``make signoff SIGNOFF_FLAGS=--record`` on the r24 build with the new bench
 gives ``SIGNOFF PASS acq: 29 passed; not applicable: frozen, antenna, levels,
 faults, record``, and every check of the project's own passes.
+``signoff/pending`` holds one row of the project's own, ``mutant_proofs``,
+because the repeat of the mutant proofs in r27 ended one task undecided.
 ``signoff run --release`` on the same build gives ``SIGNOFF PASS acq: 30
 passed; not applicable: frozen, antenna, levels, faults``, with the 25
 figures of ``runs/signoff.csv`` as recorded. Gate simulation runs the new

@@ -59,13 +59,16 @@ build folder, takes about 3 h 10 min on a 15-core machine (r24: stages 2 h
 | equivalence, crossings | pass | pass on the final netlist | r22 | b41aa3a |
 | hand-off views | checked against the routed design | `check_views` passes on LEF, Liberty at SS, TT and FF and the SDC of both modes; sign-off's `rebuilt` holds the committed LEF and Liberty | r22 | b41aa3a |
 | continuous integration | about 20 minutes | 29.5 minutes for `.ci/run` on a clean clone with an empty home, with sign-off checks and hold analysis running beside it (25 minutes alone, r15) | CI | 8b5876f |
+| continuous integration, release 1.0.1 | about 20 minutes | 31.5 minutes for `.ci/run` on a clean clone with an empty home, with `make mutant_proofs` beside it; passed | CI | 2e9d28b |
 
 The runs are recorded in `runs/runs.rst`, and r22's record is
-`runs/r22_signoff_pass.rst`. The picture shows its final layout: macros in
+`runs/r22_signoff_pass.rst`. The picture shows its final layout, which
+r24 redraws to the same file: macros in
 grey, the input stage blue, the ACS array red, the trace-back orange, the
 wipe olive, the FFT green, the result output purple and the register port
 pink. The peak-case IR maps of each rail are `runs/img/ir_VDD.png` and
-`runs/img/ir_VSS.png` (r22), and the grid's straps, pitches and widths are
+`runs/img/ir_VSS.png` (r24, with their scale and caption in the integration
+notes), and the grid's straps, pitches and widths are
 in the specification (Power grid).
 
 ## RTL freeze
@@ -86,8 +89,10 @@ The outline stays the one fixed at freeze.
 
 ## Open items
 
-Nothing is pending for sign-off. These are the leftovers, each with its
-reason:
+Nothing of the sign-off command's is pending. `signoff/pending` holds one
+row of the project's own, `mutant_proofs`, since that target fails on the
+undecided proof of one surviving mutant (below). These are the leftovers,
+each with its reason:
 
 - The macros' Liberty views are typical only, so timing through the macros,
   the macro power and the IR drop that rests on it are estimates.
