@@ -3,7 +3,7 @@ Release 1.0.1
 
 Release 1.0.1 of Imstel-ACQ is commit cc8f62b. It changes the testbench,
 the run records and the pictures, and no design file; the commits after it
-change only documents. RTL, constraints, flow and sign-off configuration are those
+change only documents and the pending list. RTL, constraints, flow and sign-off configuration are those
 of b41aa3a, so the layout of r22 stays the layout of record, and r24 rebuilt
 it from a clean clone of 30f95b0 to the same figures (runs, r24).
 
