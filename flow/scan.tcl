@@ -61,6 +61,35 @@ dict for {first second} $second_of {
   dict set first_of $second $first
 }
 
+# CLOCK BRANCHES
+# The tree builder gives every clock gate a subtree of its own below the trunk, and the ungated registers share
+# the tap's. A hold check between two branches gets no common-path credit for the tree below the trunk, so such
+# hops read about 20 ps less hold at FF than hops within one branch and carried a quarter of the hop hold
+# buffers (r25). Each chain therefore takes the registers of one branch after another and crosses only where it
+# moves on.
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$cell getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      error "[$inst getName] is clocked through [$cell getName] ($master)"
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+}
+set branch_of {}
+dict for {inst clock} $clock_of {
+  dict set branch_of $inst [clock_branch $inst]
+}
+
 # CHAIN ORDER
 proc centre {inst} {
   set box [$inst getBBox]
@@ -71,9 +100,18 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# A point is {x y branch}. A change of branch costs more than any wire, so the 2-opt below never adds one.
+proc hop_cost {a b} {
+  set cost [distance $a $b]
+  if {[lindex $a 2] ne [lindex $b 2]} {
+    set cost [expr {$cost + 1000000000}]
+  }
+  return $cost
+}
+
 proc pin_centre {port} {
   set box [[$::block findBTerm $port] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] port]
 }
 
 # Serpentine over bands of the given height, northwards or southwards.
@@ -93,21 +131,29 @@ proc serpentine {points direction} {
   return $order
 }
 
-# The chain runs north through the west half of its flops and back south through the east half, so both
-# ends lie near the scan pins on the south edge. A windowed 2-opt then shortens it between its fixed ends.
+# Each branch's part of the chain runs north through the west half of its flops and back south through the
+# east half, so the chain's ends lie near the scan pins on the south edge. A windowed 2-opt then shortens it
+# between its fixed ends.
 proc chain_order {flops start end} {
-  set points {}
+  set parts {}
   foreach inst $flops {
-    lappend points [list $inst {*}[centre $inst]]
+    dict lappend parts [dict get $::branch_of $inst] $inst
   }
-  set points [lsort -integer -index 1 $points]
-  set half [expr {[llength $points] / 2}]
-  set order [concat [serpentine [lrange $points 0 [expr {$half - 1}]] north] \
-                    [serpentine [lrange $points $half end] south]]
+  set order {}
+  dict for {branch members} $parts {
+    set points {}
+    foreach inst $members {
+      lappend points [list $inst {*}[lrange [centre $inst] 0 1]]
+    }
+    set points [lsort -integer -index 1 $points]
+    set half [expr {[llength $points] / 2}]
+    lappend order {*}[serpentine [lrange $points 0 [expr {$half - 1}]] north] \
+                     {*}[serpentine [lrange $points $half end] south]
+  }
 
   set path [list $start]
   foreach inst $order {
-    lappend path [centre $inst]
+    lappend path [list {*}[centre $inst] [dict get $::branch_of $inst]]
   }
   lappend path $end
   set last [expr {[llength $path] - 1}]
@@ -116,15 +162,15 @@ proc chain_order {flops start end} {
     for {set i 0} {$i < $last - 2} {incr i} {
       set a [lindex $path $i]
       set b [lindex $path [expr {$i + 1}]]
-      set ab [distance $a $b]
+      set ab [hop_cost $a $b]
       for {set j [expr {$i + 2}]} {$j < min($last, $i + $::window)} {incr j} {
         set c [lindex $path $j]
         set d [lindex $path [expr {$j + 1}]]
-        if {[distance $a $c] + [distance $b $d] < $ab + [distance $c $d]} {
+        if {[hop_cost $a $c] + [hop_cost $b $d] < $ab + [hop_cost $c $d]} {
           set path [lreplace $path [expr {$i + 1}] $j {*}[lreverse [lrange $path [expr {$i + 1}] $j]]]
           set order [lreplace $order $i [expr {$j - 1}] {*}[lreverse [lrange $order $i [expr {$j - 1}]]]]
           set b [lindex $path [expr {$i + 1}]]
-          set ab [distance $a $b]
+          set ab [hop_cost $a $b]
           set improved 1
         }
       }
@@ -134,13 +180,30 @@ proc chain_order {flops start end} {
   return $order
 }
 
-# Flops of clk go into strips of equal count from west to east. A first stage joins the chain of its second.
+# Flops of clk go into chains of equal count, branch after branch from west to east and each branch from west
+# to east, so a chain holds one branch or the end of one and the start of the next. A first stage joins the
+# chain of its second.
 set clk_flops {}
+set branch_x {}
 dict for {inst clock} $clock_of {
   if {$clock ne "clk" || [dict exists $second_of $inst]} continue
-  lappend clk_flops [list $inst [lindex [centre $inst] 0]]
+  set x [lindex [centre $inst] 0]
+  lappend clk_flops [list $inst $x [dict get $branch_of $inst]]
+  dict lappend branch_x [dict get $branch_of $inst] $x
 }
-set clk_flops [lsort -integer -index 1 $clk_flops]
+set branch_rank {}
+set rank 0
+foreach item [lsort -real -index 1 [dict values [dict map {branch xs} $branch_x {
+  list $branch [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs]}]
+}]]] {
+  dict set branch_rank [lindex $item 0] $rank
+  incr rank
+}
+set keyed {}
+foreach item $clk_flops {
+  lappend keyed [list [lindex $item 0] [lindex $item 1] [dict get $branch_rank [lindex $item 2]]]
+}
+set clk_flops [lsort -integer -index 2 [lsort -integer -index 1 $keyed]]
 set members {}
 set count [llength $clk_flops]
 set rank 0
@@ -302,10 +365,17 @@ set report [open $build/reports/scan_chains.txt w]
 puts $report "chain position instance clock inverting"
 set lengths {}
 set wire 0
+set crossings 0
 dict for {k chain} $chains {
   set position 0
   set previous [pin_centre scan_in\[$k\]]
+  set previous_branch ""
   foreach inst $chain {
+    set branch [dict get $branch_of $inst]
+    if {$previous_branch ne "" && $branch ne $previous_branch} {
+      incr crossings
+    }
+    set previous_branch $branch
     set inverting [expr {[[[output_term $inst] getMTerm] getName] eq "QN" ? "yes" : "no"}]
     puts $report "$k $position [$inst getName] [dict get $clock_of $inst] $inverting"
     set here [centre $inst]
@@ -319,5 +389,6 @@ dict for {k chain} $chains {
 close $report
 puts [format "stage scan: %d flops on 16 chains of %s, %.0f um between cell centres, HPWL %.0f um more" \
   $stitched [join $lengths /] [expr {double($wire) / $dbu}] [expr {double([signal_length] - $length_before) / $dbu}]]
+puts "stage scan: $crossings hops between clock branches, [llength [lsort -unique [dict values $branch_of]]] branches"
 
 write_db $build/3_scan.odb
