@@ -197,3 +197,53 @@ proc legalize_clock {stage} {
   }
   detailed_placement
 }
+
+# SCAN HOPS BETWEEN CLOCK BRANCHES
+# A branch is the tree below one clock gate, or the rest of a clock below the trunk. The capture register's
+# clock pin of every scan hop (QN to SI through buffers) whose two registers lie on different branches.
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set cell [$driver getInst]
+    switch [clock_kind $cell] {
+      gate {
+        return [$cell getName]
+      }
+      buffer {
+        if {[string match clk_trunk_* [$cell getName]]} {
+          return [$cell getName]
+        }
+        set net [[$cell findITerm A] getNet]
+      }
+      default {
+        error "[$inst getName] is clocked through [$cell getName]"
+      }
+    }
+  }
+}
+
+proc branch_hop_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SI] getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      if {[string match SDF* [[$cell getMaster] getName]]} {
+        if {[clock_branch $cell] ne [clock_branch $inst]} {
+          lappend pins [get_pins [$inst getName]/CLK]
+        }
+        break
+      }
+      if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} break
+      set net [[$cell findITerm A] getNet]
+    }
+  }
+  return $pins
+}

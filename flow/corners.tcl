@@ -128,3 +128,14 @@ proc report_corners {stage} {
       [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
   }
 }
+
+# HOLD REPAIR
+# The kit's hold buffers HB1xp67 to HB4xp67 are characterized at SS, TT and FF, and the dont_use pattern *xp*
+# bars them only because it also bars the weak logic cells. They are offered to the hold repair alone, where one
+# of them can stand for a chain of BUFx2, and barred again for the setup repair that follows.
+proc hold_repair {margin} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 20
+  set_dont_use $delay_cells
+}

@@ -376,12 +376,14 @@ for {set round 0} {$round < 4} {incr round} {
 }
 # A register that the tree builder hung on an upper tree net comes early, and so do the registers of a split
 # leaf, whose buffer copy sits beside them (20 to 22 ps early at SS on r16's placement, which set the skew at
-# 84 ps on global routes). Each register more than 15 ps before the target gets BUFx2 delay buffers at its
-# clock pin, one for each 15 ps.
+# 84 ps on global routes). Each register at least 30 ps before the target gets BUFx2 delay buffers at its clock
+# pin, one for each 15 ps. From 15 ps early, as before r28, they were 1,786 buffers that clocked every cycle
+# for about 2.7 mW at the workload, to buy 16 ps of skew that the 80 ps limit does not need (r25, r28).
+set single_threshold 30.0
 set single 0
 foreach pin [all_registers -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival >= $target - $step} continue
+  if {$target - $arrival < $single_threshold} continue
   set db_pin [sta::sta_to_db_pin $pin]
   if {![info exists ::branch_of([[$db_pin getNet] getName])]} continue
   lassign [[$db_pin getInst] getLocation] x y
@@ -408,6 +410,42 @@ set_false_path -setup -from [get_ports scan_en]
 report_corners cts_tree
 hold_by_mode cts_tree
 
+# REGISTER THRESHOLD VOLTAGE
+# Synthesis maps every scan flop to LVT. The RVT twin draws about 4% less clock power (all registers 13.74
+# against 14.33 mW at the workload) and its clock-to-QN is 27.5 ps longer at SS and 9.1 ps longer at FF, which
+# every hold check out of it gains (r28, on r24's final database). A flop becomes RVT where the setup slack at
+# SS leaves room for that step and the repair's 5 ps margin, out of the flop and into it, on the slacks read
+# before any flop changes.
+set rvt_output_slack 40.0
+set rvt_input_slack 15.0
+set to_rvt {}
+foreach cell [all_registers -edge_triggered -cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(SDFHx[0-9])_ASAP7_75t_L$} $master -> base]} continue
+  set output_slack 1e9
+  set input_slack 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    switch [get_property $pin lib_pin_name] {
+      QN {
+        set output_slack [expr {min($output_slack, $slack)}]
+      }
+      D - SI {
+        set input_slack [expr {min($input_slack, $slack)}]
+      }
+    }
+  }
+  if {$output_slack >= $rvt_output_slack && $input_slack >= $rvt_input_slack} {
+    lappend to_rvt $inst ${base}_ASAP7_75t_R
+  }
+}
+foreach {inst master} $to_rvt {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+puts "stage cts: [expr {[llength $to_rvt] / 2}] scan flops to RVT"
+report_corners cts_rvt
+
 # TIMING REPAIR
 # Setup and hold at SS, TT and FF together, both modes (scan_en free).
 # HOLD MARGIN: 15 ps at every corner. On r16 the flow's hold read +17.3 ps (SS) and +7.1 ps (FF) here on
@@ -420,7 +458,7 @@ set hold_margin 15
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+hold_repair $hold_margin
 # Hold buffers land on some paths that were just met, so setup is repaired once more, keeping them.
 repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
 legalize_clock cts

@@ -24,18 +24,31 @@ read_constraints free {estimate_parasitics -global_routing}
 set_false_path -setup -from [get_ports scan_en]
 
 # REPAIR ON GLOBAL ROUTES
-# SLEW AND HOLD MARGINS: extraction moved slews up by a few percent and FF hold down by 3 ps from the
-# global-route estimates, and the placement and routing that follow the hold repair took another 6 ps (r20:
-# one scan input at 333 ps against 320 at SS, hold +10.2 ps after repair, +4.4 after the incremental route,
-# +1.1 extracted). Slew and capacitance are repaired with 15% to spare and hold with 20 ps, which leaves about 10 ps of hold at
-# sign-off.
+# SLEW MARGIN: extraction moved slews up by a few percent from the global-route estimates (r20: one scan input
+# at 333 ps against 320 at SS). Slew and capacitance are repaired with 15% to spare.
 repair_design -slew_margin 15 -cap_margin 15
 global_route -start_incremental
 legalize_clock route
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin 20 -max_buffer_percent 20
+# HOLD MARGINS
+# From global routes to extraction r25 measured a hold loss of at most 12.1 ps at FF on every endpoint but the
+# scan hops between two clock branches, which lost up to 18.8 ps. Each margin is its class's loss plus the
+# 5 ps that sign-off is to keep: 17 ps, and 24 ps on hops between branches. Those get the difference as hold
+# uncertainty on their capture clock pins for this repair only, since a pin's uncertainty replaces the clock's
+# 8 ps.
+set hold_margin 17
+set branch_hop_margin 24
+set branch_hops [branch_hop_clock_pins]
+if {[llength $branch_hops]} {
+  set_clock_uncertainty -hold [expr {8 + $branch_hop_margin - $hold_margin}] $branch_hops
+}
+puts "stage route: [llength $branch_hops] scan hops between clock branches, hold margin $branch_hop_margin ps"
+hold_repair $hold_margin
+if {[llength $branch_hops]} {
+  unset_clock_uncertainty -hold $branch_hops
+}
 # Hold buffers land on some paths that were just met, so setup is repaired once more, keeping them.
 repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
 global_route -start_incremental
