@@ -231,6 +231,38 @@ clock_tree_bad: $(BUILD_DIR)/3_place.odb $(CLOCK_DB) | $(CHECKS_DIR)
 	grep -q "CLOCK TREE FAIL: insertion delay" $(CHECKS_DIR)/clock_tree_low_limit.log
 	@echo "clock_tree fails without a tree and above a 100 ps limit, as it must"
 
+# POWER BREAKDOWN
+# power_breakdown tabulates a sign-off folder's power at the workload. power_breakdown_bad runs it on the
+# folders that tests/gen_power_cases.py writes, one fault each, and each run must fail with its line.
+SIGNOFF_OUT ?= build/signoff/acq
+POWER_CASES_DIR := build/power_cases
+POWER_BAD_CASES := \
+  missing_table:"instances.tsv: missing" \
+  empty_table:"instances.tsv: empty" \
+  header_only:"instances.tsv: header only" \
+  short_row:"instances.tsv:4: 5 fields, the header has 6" \
+  text_value:"instances.tsv:3: internal_w is not a number" \
+  missing_column:"instances.tsv: missing column leakage_w" \
+  total_off:"more than 0.1% apart" \
+  missing_report:"report.json: missing"
+.PHONY: power_breakdown power_breakdown_bad
+
+power_breakdown:
+	python3 scripts/power_breakdown.py $(SIGNOFF_OUT)
+
+power_breakdown_bad:
+	python3 tests/gen_power_cases.py $(POWER_CASES_DIR)
+	python3 scripts/power_breakdown.py $(POWER_CASES_DIR)/good > $(POWER_CASES_DIR)/good.log
+	@for case in $(POWER_BAD_CASES); do \
+	  name=$${case%%:*}; line=$${case#*:}; \
+	  if python3 scripts/power_breakdown.py $(POWER_CASES_DIR)/$$name > $(POWER_CASES_DIR)/$$name.log 2>&1; then \
+	    echo "power_breakdown passed the bad case $$name"; exit 1; \
+	  fi; \
+	  grep -qF -- "$$line" $(POWER_CASES_DIR)/$$name.log || \
+	    { echo "power_breakdown failed $$name without: $$line"; cat $(POWER_CASES_DIR)/$$name.log; exit 1; }; \
+	  echo "power_breakdown fails on $$name, as it must: $$(grep -F -m1 -- "$$line" $(POWER_CASES_DIR)/$$name.log)"; \
+	done
+
 # LATER STAGES
 include flow/scan.mk
 include flow/backend.mk
