@@ -208,6 +208,108 @@ def split_delays(rows, netlist):
     return registers
 
 
+# HOLD BUFFERS AND LEAVES
+# A hold buffer is counted for what its chain of hold buffers ends on. A scan hop ends on SI pins only.
+def hold_ends(rows, netlist):
+    cells, pins, nets = netlist
+    hold = {row["instance"] for row in rows if row["class"] == "hold buffers"}
+    sums = defaultdict(Sum)
+    for row in rows:
+        if row["instance"] not in hold:
+            continue
+        kinds = set()
+        pending = [row["instance"]]
+        seen = set()
+        while pending:
+            name = pending.pop()
+            seen.add(name)
+            for other, pin in nets.get(pins.get(name, {}).get("Y"), []):
+                if other == name or other in seen:
+                    continue
+                cell = cells.get(other, "")
+                if other in hold:
+                    pending.append(other)
+                elif pin == "SI" and REGISTER.match(cell):
+                    kinds.add("scan hop (SI)")
+                elif MACRO.match(cell):
+                    kinds.add("macro pin")
+                elif REGISTER.match(cell):
+                    kinds.add("register D or other pin")
+                else:
+                    kinds.add("logic")
+        if not kinds:
+            kind = "port or nothing"
+        elif len(kinds) > 1:
+            kind = "more than one kind"
+        else:
+            kind = kinds.pop()
+        sums[kind].add(row)
+    return sums
+
+
+def leaf_masters(rows, netlist):
+    cells, pins, nets = netlist
+    leaves = defaultdict(lambda: [Sum(), []])
+    for row in rows:
+        if not row["instance"].startswith("clkbuf_leaf_"):
+            continue
+        name = row["instance"]
+        loads = [other for other, pin in nets.get(pins.get(name, {}).get("Y"), []) if other != name]
+        leaves[row["cell"]][0].add(row)
+        leaves[row["cell"]][1].append(len(loads))
+    return leaves
+
+
+# ENABLE FLOPS
+# Synthesis names a flop with an enable $_DFFE_, $_SDFFE_ or $_SDFFCE_. With the workload's activity, the
+# clock power that gating could save is taken as the clock energy of an idle flop over the clocked cycles
+# in which QN does not change. That is an upper bound, because a cycle with the enable high and no change
+# counts as idle, and the gate's own power is left out.
+ACTIVITY = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}')
+ENABLE = re.compile(r"\$_S?DFFC?E_")
+
+
+def read_activity(path):
+    activity = {}
+    for line in path.read_text().splitlines():
+        match = ACTIVITY.match(line)
+        if match:
+            activity[match.group(1).replace("\\", "")] = float(match.group(2))
+    if "clk" not in activity:
+        raise BreakdownError(f"{path}: no activity of clk")
+    return activity
+
+
+def enable_flops(rows, activity):
+    def density(instance, pin):
+        return activity.get(instance.replace("/", ".") + "." + pin)
+
+    flops = []
+    for row in rows:
+        if row["class"] != "registers":
+            continue
+        clock = density(row["instance"], "CLK")
+        change = density(row["instance"], "QN")
+        if clock is None or change is None:
+            continue
+        flops.append((row, clock / 2.0, change))
+    idle = sorted(row["internal_w"] / cycles for row, cycles, change in flops
+                  if change == 0.0 and cycles > 0.0 and row["cell"] == "SDFHx1_ASAP7_75t_L")
+    if not idle:
+        return None, {}
+    energy = idle[len(idle) // 2]
+    groups = defaultdict(lambda: [Sum(), 0.0, 0.0, 0.0])
+    for row, cycles, change in flops:
+        if not ENABLE.search(row["instance"]):
+            continue
+        group = groups[register_group(row["instance"])]
+        group[0].add(row)
+        group[1] += cycles
+        group[2] += change
+        group[3] += min(row["internal_w"], energy * max(0.0, cycles - change))
+    return (energy, len(idle)), groups
+
+
 class Sum:
     def __init__(self):
         self.count = 0
@@ -248,6 +350,38 @@ def table(title, sums, total, order=None):
           f"{whole.leakage * 1e3:>9.4f}  {whole.total * 1e3:>9.3f}")
     print("(power in mW)")
     print()
+
+
+def enable_table(idle, groups, clock_cycles, count):
+    energy, flops_idle = idle
+    flops = sum(group[0].count for group in groups.values())
+    power = sum(group[0].total for group in groups.values())
+    saving = sum(group[3] for group in groups.values())
+    print(f"enable flops: {flops:,} take {power * 1e3:.3f} mW; an idle flop takes {energy * 1e15:.2f} fJ a clocked "
+          f"cycle (median of {flops_idle:,} idle SDFHx1_ASAP7_75t_L); gating saves at most {saving * 1e3:.3f} mW "
+          f"(estimate)")
+    print()
+    units = defaultdict(lambda: [0, 0.0, 0.0])
+    for name, group in groups.items():
+        unit = units[unit_of(name, "")]
+        unit[0] += group[0].count
+        unit[1] += group[0].total
+        unit[2] += group[3]
+    width = max(len(unit) for unit in units)
+    print(f"{'unit':<{width}}  {'flops':>6}  {'power':>7}  {'at most':>7}")
+    for unit, value in sorted(units.items(), key=lambda item: -item[1][2]):
+        print(f"{unit:<{width}}  {value[0]:>6,}  {value[1] * 1e3:>7.3f}  {value[2] * 1e3:>7.3f}")
+    print("(power in mW; at most is the saving from gating)")
+    print()
+    top = sorted(groups, key=lambda key: -groups[key][3])[:count]
+    width = max(len(key) for key in top)
+    print(f"{'enable group':<{width}}  {'flops':>6}  {'power':>7}  {'clocked':>7}  {'QN a cycle':>10}  {'at most':>7}")
+    for key in top:
+        value, cycles, change, save = groups[key]
+        print(f"{key:<{width}}  {value.count:>6,}  {value.total * 1e3:>7.3f}  "
+              f"{cycles / value.count / clock_cycles:>7.3f}  {change / cycles if cycles else 0.0:>10.4f}  "
+              f"{save * 1e3:>7.3f}")
+    print("(power in mW; clocked is the share of clk cycles that reach the flop, QN a cycle its changes per clocked cycle)")
 
 
 def check(name, measured, expected):
@@ -322,6 +456,29 @@ def main():
         value = registers[key]
         print(f"{key:<{width}}  {value.count:>6,}  {value.total * 1e3:>8.3f}  {value.total / value.count * 1e6:>9.3f}")
     print(f"(total in mW, per flop in uW; {len(top)} of {len(registers)} groups)")
+    print()
+
+    if netlist is not None:
+        table("hold buffers end on", hold_ends(logic, netlist), logic_total / 1e3)
+        leaves = leaf_masters(logic, netlist)
+        print(f"{'leaf master':<24}  {'leaves':>6}  {'fanout':>6}  {'min':>4}  {'max':>4}  {'internal':>9}  "
+              f"{'switching':>9}  {'total':>8}")
+        for cell, (value, fanouts) in sorted(leaves.items()):
+            print(f"{cell:<24}  {value.count:>6,}  {sum(fanouts) / len(fanouts):>6.1f}  {min(fanouts):>4}  "
+                  f"{max(fanouts):>4}  {value.internal * 1e3:>9.3f}  {value.switching * 1e3:>9.3f}  "
+                  f"{value.total * 1e3:>8.3f}")
+        print("(power in mW)")
+        print()
+
+    activity_path = arguments.signoff / "activity" / "activity.tcl"
+    if activity_path.is_file():
+        try:
+            activity = read_activity(activity_path)
+        except BreakdownError as error:
+            fail(str(error))
+        idle, groups = enable_flops(logic, activity)
+        if idle:
+            enable_table(idle, groups, activity["clk"] / 2.0, arguments.top)
     return 0
 
 
