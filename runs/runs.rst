@@ -44,6 +44,8 @@ r25    2f824c1  hold buffers      --        --        +6.4       --        --   
 r26    9727058  mutants           --        --        --         --        --     --              ``r26_mutants.rst``
 r27    2e9d28b  mutant proofs,    --        --        --         --        --     --              ``r26_mutants.rst``
                 undecided
+r28    c1b28b1  power, on copies  +32.3     0.0       +6.4       --        --     41.18 mW        ``r28_power_breakdown.rst``
+                                                                                   logic
 =====  =======  ================  ========  ========  =========  ========  =====  ==============  =====================================
 
 WNS and TNS are setup at SS in ``func`` and hold the worst hold slack, with
@@ -58,4 +60,6 @@ r23 ran the clock ECO on a copy of r22's database, and its DRC figure is the
 router's count when it stopped. r24 rebuilt r22's design from a clean clone
 of 30f95b0 and ran its sign-off at d5c501f with the renewed bench. r25 read
 r24's hold buffers on reruns of its tree and routing stages, r26 the
-surviving mutants, and r27 repeated r26's proofs.
+surviving mutants, and r27 repeated r26's proofs. r28 read the logic power
+of r24's sign-off and measured power changes on copies of its final
+database, and its figures are r24's.

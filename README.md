@@ -131,7 +131,12 @@ each with its reason:
   r22), 1% under the specification's ceiling of 100,000. No function was cut.
 - The logic draws 41.2 mW at the workload against the 20 mW of the plan
   (r22). The grid is sized for sign-off's 118.0 mW, which adds 3.5 and 3 mW
-  to each macro's own power.
+  to each macro's own power. About 19 mW of the logic power is the clock
+  (runs, r28). Measured on copies of r24's final database, dropping the
+  single-register delay buffers saves about 2.9 mW with skew inside 60 ps,
+  RVT scan flops where setup allows about 0.65 mW, and gating the enable
+  registers that rarely change would save at most about 4 mW (an estimate).
+  None of these was built.
 - The bench lists three checks as misses of the released RTL (r24, d5c501f). A listed check prints `BENCH MISS` with its figure and
   leaves the run passing, and it fails the run once it is met.
   - `inav_doppler_latency` and `fnav_doppler_latency` (run `interleave`): an
