@@ -122,6 +122,7 @@ ci:
 ci_sources:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/sources
 	$(MAKE) unit
+	$(MAKE) power_breakdown_bad
 
 ci_flow: scan
 	$(MAKE) flow_checks flow_checks_bad

@@ -174,6 +174,7 @@ about 25 minutes, of which global placement is 15 to 18 minutes.
 | `make gds`, `views` | the GDS streamed from the final DEF, and the hand-off views (LEF, Liberty at SS, TT and FF, SPEF of each corner, SDC of each mode) |
 | `make check_views`, `check_views_bad` | holds the views to the routed design, and shows the check failing on ten spoiled copies |
 | `make signoff` | rebuilds everything from synthesis, runs `signoff run` whole and every project check on the final design; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make power_breakdown`, `power_breakdown_bad` | the logic power of a sign-off folder by unit, cell class and register group, held to its `report.json`, and the script shown failing on eight spoiled folders |
 | `make ir_pictures`, `final_picture` | the IR maps of each rail from the sign-off's node voltages, and the final layout picture |
 | `make flow_checks` | unmatched constraints, unconstrained endpoints, illegal macros, open supply pins |
 | `make scan_shift` | shift simulation through all 16 chains |
