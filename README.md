@@ -131,7 +131,12 @@ each with its reason:
   r22), 1% under the specification's ceiling of 100,000. No function was cut.
 - The logic draws 41.2 mW at the workload against the 20 mW of the plan
   (r22). The grid is sized for sign-off's 118.0 mW, which adds 3.5 and 3 mW
-  to each macro's own power.
+  to each macro's own power. About 19 mW of the logic power is the clock
+  (runs, r28). Measured on copies of r24's final database, dropping the
+  single-register delay buffers saves about 2.9 mW with skew inside 60 ps,
+  RVT scan flops where setup allows about 0.65 mW, and gating the enable
+  registers that rarely change would save at most about 4 mW (an estimate).
+  None of these was built.
 - The bench lists three checks as misses of the released RTL (r24, d5c501f). A listed check prints `BENCH MISS` with its figure and
   leaves the run passing, and it fails the run once it is met.
   - `inav_doppler_latency` and `fnav_doppler_latency` (run `interleave`): an
@@ -169,6 +174,7 @@ about 25 minutes, of which global placement is 15 to 18 minutes.
 | `make gds`, `views` | the GDS streamed from the final DEF, and the hand-off views (LEF, Liberty at SS, TT and FF, SPEF of each corner, SDC of each mode) |
 | `make check_views`, `check_views_bad` | holds the views to the routed design, and shows the check failing on ten spoiled copies |
 | `make signoff` | rebuilds everything from synthesis, runs `signoff run` whole and every project check on the final design; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make power_breakdown`, `power_breakdown_bad` | the logic power of a sign-off folder by unit, cell class and register group, held to its `report.json`, and the script shown failing on eight spoiled folders |
 | `make ir_pictures`, `final_picture` | the IR maps of each rail from the sign-off's node voltages, and the final layout picture |
 | `make flow_checks` | unmatched constraints, unconstrained endpoints, illegal macros, open supply pins |
 | `make scan_shift` | shift simulation through all 16 chains |
