@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/clock_leaves.tcl
 set out_dir $::env(HOLD_OUT)
 file mkdir $out_dir
 read_db $::env(HOLD_DB)
@@ -63,11 +64,110 @@ foreach inst [$block getInsts] {
 }
 close $out
 
+# HOLD CELL PATHS
+# Every hold cell followed back through buffers to its source and forward through buffers to the pins that it
+# reaches, one line each: name, master, area in um2, the source with its kind and clock branch, a colon, and
+# each reached pin with its kind and branch. A kind is port, register, si, macro or logic, and a branch is
+# clock_branch of the register (- for anything else).
+proc passes_signal {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [regexp {^(BUF|HB)} [$master getName]]}]
+}
+
+proc instance_kind {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return macro
+  }
+  if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [$master getName]]} {
+    return register
+  }
+  return logic
+}
+
+set branches [dict create]
+proc branch_of {inst} {
+  set name [$inst getName]
+  if {![dict exists $::branches $name]} {
+    dict set ::branches $name [clock_branch $inst]
+  }
+  return [dict get $::branches $name]
+}
+
+proc pin_record {iterm} {
+  set inst [$iterm getInst]
+  set kind [instance_kind $inst]
+  set branch -
+  if {$kind eq "register"} {
+    set branch [branch_of $inst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set kind si
+    }
+  }
+  return [list [term_name $iterm] $kind $branch]
+}
+
+proc hold_source {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return {- - -}
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] port -]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {- - -}
+    }
+    set inst [$driver getInst]
+    if {![passes_signal $inst]} {
+      return [pin_record $driver]
+    }
+  }
+}
+
+proc hold_reach {inst} {
+  set reached {}
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set cell [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set net [[$cell findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      lappend reached [$bterm getName] port -
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[passes_signal [$iterm getInst]]} {
+        lappend pending [$iterm getInst]
+      } else {
+        lappend reached {*}[pin_record $iterm]
+      }
+    }
+  }
+  return $reached
+}
+
+set out [open $out_dir/hold_reach.txt w]
+foreach inst [$block getInsts] {
+  if {![regexp {(^|/)hold[0-9]+$} [$inst getName]]} continue
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  puts $out [join [concat [list [$inst getName] [$master getName] [format %.4f $area]] [hold_source $inst] : \
+    [hold_reach $inst]]]
+}
+close $out
+
 # SCAN HOPS
 # Every SI pin with the register or port that drives it through buffers, the buffers on the way, the distance
 # between the two cells in um, and for the capturing and then the launching register the branch of the tree
 # (its clock gate, the tap or reg_clk), the leaf buffer that drives its clock pin (delay buffers skipped) and
-# the clock arrival at its clock pin, latest (SS) and earliest (FF), in ps.
+# the clock arrival at its clock pin, latest (SS) and earliest (FF), in ps, and last the clock_branch of the
+# capturing and the launching register.
 proc through_buffers {iterm} {
   set count 0
   while {1} {
@@ -78,7 +178,7 @@ proc through_buffers {iterm} {
       return [list [expr {[llength $bterms] ? [lindex $bterms 0] : "-"}] $count]
     }
     set inst [$source getInst]
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    if {![passes_signal $inst]} {
       return [list $source $count]
     }
     incr count
@@ -128,7 +228,11 @@ foreach inst [$block getInsts] {
   lassign [through_buffers $si] source count
   lassign [$inst getLocation] x y
   set launch {- - - -}
+  set launch_branch -
   if {[string match *dbITerm* $source]} {
+    if {[instance_kind [$source getInst]] eq "register"} {
+      set launch_branch [branch_of [$source getInst]]
+    }
     lassign [[$source getInst] getLocation] source_x source_y
     set distance [expr {double(abs($x - $source_x) + abs($y - $source_y)) / $dbu}]
     set launch [clock_source [$source getInst]]
@@ -140,7 +244,7 @@ foreach inst [$block getInsts] {
     set distance -1
   }
   puts $out [join [concat [list [$inst getName]/SI $source $count [format %.2f $distance]] \
-    [clock_source $inst] $launch]]
+    [clock_source $inst] $launch [branch_of $inst] $launch_branch]]
   lappend si_pins [get_pins -quiet [$inst getName]/SI]
 }
 close $out
