@@ -264,6 +264,20 @@ power_breakdown_bad:
 	  echo "power_breakdown fails on $$name, as it must: $$(grep -F -m1 -- "$$line" $(POWER_CASES_DIR)/$$name.log)"; \
 	done
 
+# HOLD CELLS BY CLASS
+# Reads one routed database with its SPEF, the final stage's unless named. The database is not a
+# prerequisite, so that this target never starts the flow.
+HOLD_DB ?= $(BUILD_DIR)/6_final.odb
+HOLD_SPEF ?= $(BUILD_DIR)/6_final.spef
+HOLD_OUT ?= build/hold_classes
+.PHONY: hold_classes
+hold_classes:
+	@test -f $(HOLD_DB) && test -f $(HOLD_SPEF) || { echo "hold_classes: $(HOLD_DB) or $(HOLD_SPEF) is missing"; exit 1; }
+	mkdir -p $(HOLD_OUT)
+	HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_OUT=$(HOLD_OUT) BUILD_DIR=$(HOLD_OUT) \
+	$(OPENROAD) -log $(HOLD_OUT)/hold_paths.log scripts/hold_paths.tcl > /dev/null || { tail -20 $(HOLD_OUT)/hold_paths.log; exit 1; }
+	python3 scripts/hold_buffers.py --final-only $(HOLD_OUT) | tee $(HOLD_OUT)/hold_classes_table.txt
+
 # LATER STAGES
 include flow/scan.mk
 include flow/backend.mk

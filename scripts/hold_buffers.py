@@ -404,13 +404,177 @@ def stage_table(logs, probe, signoff):
     return table(['reading', 'scan_en'] + CORNERS, rows)
 
 
+# FINAL DATABASE ALONE
+# Hold cells by class from the files of hold_paths.tcl on one database, with no stage rerun. A cell counts
+# once, in the first class of this order that any of its reached pins gives, and its record lists the others.
+CLASSES = [('input_port', 'input port'),
+           ('sram_pin', 'SRAM pin'),
+           ('hop_within_branch', 'scan hop within a clock branch'),
+           ('hop_across_branches', 'scan hop across branches'),
+           ('functional', 'functional register to register'),
+           ('other', 'other')]
+SOURCE_KINDS = {'port', 'register', 'macro', 'logic', '-'}
+PIN_KINDS = {'port', 'register', 'si', 'macro', 'logic'}
+
+
+def fail(message):
+    print(f'HOLD CLASSES FAIL: {message}', file=sys.stderr)
+    sys.exit(1)
+
+
+def read_lines(path):
+    if not path.is_file():
+        fail(f'{path} is missing')
+    lines = open(path).read().splitlines()
+    if not lines:
+        fail(f'{path} is empty')
+    return lines
+
+
+def unreadable(path, number, line):
+    fail(f'{path} line {number} cannot be read: {line.strip()[:120]!r}')
+
+
+# Hold cells: [(name, master, area, (source, kind, branch), [(pin, kind, branch)])].
+def read_reach(path):
+    cells = []
+    for number, line in enumerate(read_lines(path), 1):
+        fields = [clean(field) for field in line.split()]
+        if len(fields) < 7 or fields[6] != ':' or (len(fields) - 7) % 3 or fields[4] not in SOURCE_KINDS:
+            unreadable(path, number, line)
+        pins = [tuple(fields[index:index + 3]) for index in range(7, len(fields), 3)]
+        if any(kind not in PIN_KINDS for pin, kind, branch in pins):
+            unreadable(path, number, line)
+        try:
+            area = float(fields[2])
+        except ValueError:
+            unreadable(path, number, line)
+        cells.append((fields[0], fields[1], area, tuple(fields[3:6]), pins))
+    return cells
+
+
+# A pin behind a port counts for the port unless it is a macro pin, and an SI pin that no register launches
+# (a chain input through logic) counts as other.
+def pin_class(source, kind, branch):
+    source_pin, source_kind, source_branch = source
+    if kind == 'macro':
+        return 'sram_pin'
+    if source_kind == 'port':
+        return 'input_port'
+    if kind == 'si' and source_kind == 'register':
+        return 'hop_within_branch' if branch == source_branch else 'hop_across_branches'
+    if kind in ('register', 'logic'):
+        return 'functional'
+    return 'other'
+
+
+def hold_classes(cells):
+    order = [key for key, label in CLASSES]
+    records = []
+    for name, master, area, source, pins in cells:
+        reached = {pin_class(source, kind, branch) for pin, kind, branch in pins}
+        if source[1] == 'port':
+            reached.add('input_port')
+        if not reached:
+            reached.add('other')
+        reached = sorted(reached, key=order.index)
+        records.append({'name': name, 'master': master, 'area': area, 'class': reached[0], 'also': reached[1:]})
+    return records
+
+
+# Scan hops with the clock_branch of both registers, the last two fields of hops.txt.
+def read_hop_branches(path):
+    hops = []
+    for number, line in enumerate(read_lines(path), 1):
+        fields = [clean(field) for field in line.split()]
+        if len(fields) != 14 or not fields[2].isdigit():
+            unreadable(path, number, line)
+        hops.append({'pin': fields[0], 'source': fields[1], 'buffers': int(fields[2]),
+                     'capture': fields[12], 'launch': fields[13]})
+    return hops
+
+
+def final_only(folder):
+    cells = read_reach(folder / 'hold_reach.txt')
+    listed = [line for line in read_lines(folder / 'cells.txt') if re.match(r'(\S*/)?hold[0-9]+ ', clean(line))]
+    if len(listed) != len(cells):
+        fail(f'{len(listed):,} hold cells in cells.txt, {len(cells):,} in hold_reach.txt')
+    hops = read_hop_branches(folder / 'hops.txt')
+    records = hold_classes(cells)
+
+    with open(folder / 'hold_classes.txt', 'w') as out:
+        for record in records:
+            also = ' also ' + ','.join(record['also']) if record['also'] else ''
+            out.write(f'{record["name"]} {record["master"]} {record["class"]}{also}\n')
+
+    masters = sorted({record['master'] for record in records})
+    families = sorted({master.split('_')[0] for master in masters})
+    rows = []
+    for key, label in CLASSES:
+        chosen = [record for record in records if record['class'] == key]
+        rows.append([label, f'{len(chosen):,}'] +
+                    [f'{sum(1 for record in chosen if record["master"].startswith(family + "_")):,}'
+                     for family in families] +
+                    [f'{sum(record["area"] for record in chosen):.1f}',
+                     f'{sum(1 for record in chosen if record["also"]):,}'])
+    rows.append(['total', f'{len(records):,}'] +
+                [f'{sum(1 for record in records if record["master"].startswith(family + "_")):,}'
+                 for family in families] +
+                [f'{sum(record["area"] for record in records):.1f}',
+                 f'{sum(1 for record in records if record["also"]):,}'])
+    print(table(['class', 'hold cells'] + families + ['area um2', 'also reach a later class'], rows))
+
+    rows = []
+    for master in masters:
+        chosen = [record for record in records if record['master'] == master]
+        rows.append([master, f'{len(chosen):,}', f'{sum(record["area"] for record in chosen):.1f}'])
+    print()
+    print(table(['master', 'hold cells', 'area um2'], rows))
+
+    labels = dict(CLASSES)
+    overlaps = collections.Counter((record['class'], tuple(record['also'])) for record in records if record['also'])
+    if overlaps:
+        print('\ncells that reach more than one class, counted in the first\n')
+        print(table(['counted as', 'also reaches', 'hold cells'],
+                    [[labels[first], ', '.join(labels[key] for key in also), f'{count:,}']
+                     for (first, also), count in overlaps.most_common()]))
+
+    functional = collections.Counter()
+    for (name, master, area, source, pins), record in zip(cells, records):
+        if record['class'] == 'functional':
+            kinds = {kind for pin, kind, branch in pins} & {'register', 'logic'}
+            functional[' and '.join(sorted(kinds))] += 1
+    if functional:
+        print('\nfunctional cells by the inputs that they reach (register pins, logic gate inputs)\n')
+        print(table(['inputs', 'hold cells'], [[kinds, f'{count:,}'] for kinds, count in functional.most_common()]))
+
+    rows = []
+    for relation in ['within a branch', 'across branches']:
+        chosen = [hop for hop in hops if hop['launch'] != '-' and
+                  (hop['launch'] == hop['capture']) == (relation == 'within a branch')]
+        buffered = [hop for hop in chosen if hop['buffers']]
+        rows.append([relation, f'{len(chosen):,}', f'{len(buffered):,}', f'{len(chosen) - len(buffered):,}',
+                     f'{sum(hop["buffers"] for hop in chosen):,}'])
+    inputs = [hop for hop in hops if hop['launch'] == '-']
+    print('\nscan hops by clock branch (register to register)\n')
+    print(table(['hop', 'hops', 'with buffers', 'without', 'buffers on them'], rows))
+    print(f'\nchain inputs and other SI pins without a launching register: {len(inputs):,}')
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--probe', type=pathlib.Path, required=True, help='folder with cts/ and route/ probe files')
+    parser.add_argument('--probe', type=pathlib.Path, help='folder with cts/ and route/ probe files')
+    parser.add_argument('--final-only', type=pathlib.Path, metavar='DIR',
+                        help='hold_paths.tcl output on one database: hold cells by class, without the probe')
     parser.add_argument('--final', type=pathlib.Path, help='hold_paths.tcl output on the final database')
     parser.add_argument('--logs', type=pathlib.Path, help='the build folder logs/')
     parser.add_argument('--signoff', type=pathlib.Path, help="sign-off's report.json")
     arguments = parser.parse_args()
+    if arguments.final_only:
+        final_only(arguments.final_only)
+        return
+    if not arguments.probe:
+        parser.error('--probe or --final-only is required')
 
     stages = {}
     for stage in ['cts', 'route']:
