@@ -270,13 +270,27 @@ power_breakdown_bad:
 HOLD_DB ?= $(BUILD_DIR)/6_final.odb
 HOLD_SPEF ?= $(BUILD_DIR)/6_final.spef
 HOLD_OUT ?= build/hold_classes
-.PHONY: hold_classes
+HOLD_BAD ?= build/checks/hold_classes_bad
+.PHONY: hold_classes hold_classes_bad
 hold_classes:
 	@test -f $(HOLD_DB) && test -f $(HOLD_SPEF) || { echo "hold_classes: $(HOLD_DB) or $(HOLD_SPEF) is missing"; exit 1; }
 	mkdir -p $(HOLD_OUT)
 	HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_OUT=$(HOLD_OUT) BUILD_DIR=$(HOLD_OUT) \
 	$(OPENROAD) -log $(HOLD_OUT)/hold_paths.log scripts/hold_paths.tcl > /dev/null || { tail -20 $(HOLD_OUT)/hold_paths.log; exit 1; }
 	python3 scripts/hold_buffers.py --final-only $(HOLD_OUT) | tee $(HOLD_OUT)/hold_classes_table.txt
+
+# The class count must stop on a missing file, an empty file and a line that it cannot read, and pass the
+# same files when they are whole.
+hold_classes_bad:
+	python3 tests/gen_hold_class_cases.py $(HOLD_BAD)
+	python3 scripts/hold_buffers.py --final-only $(HOLD_BAD)/whole > $(HOLD_BAD)/whole.log
+	for name in missing empty unreadable; do \
+	  if python3 scripts/hold_buffers.py --final-only $(HOLD_BAD)/$$name > $(HOLD_BAD)/$$name.log 2>&1; then \
+	    echo "hold_buffers.py passed the $$name case"; exit 1; \
+	  fi; \
+	  grep "HOLD CLASSES FAIL" $(HOLD_BAD)/$$name.log; \
+	done
+	@echo "hold_buffers.py --final-only fails on a missing, an empty and an unreadable file, as it must"
 
 # LATER STAGES
 include flow/scan.mk
