@@ -320,6 +320,12 @@ Clock gates are ICG cells behind ``acq_clock_gate``, one per unit that can
 idle, with the test enable on ``scan_en``. Every flip-flop is on one of 16
 scan chains stitched by placement. One chain holds the ``reg_clk``
 flip-flops and the others the ``clk`` flip-flops, so no chain changes clock.
+The ``clk`` chains also keep to the clock branches (the registers behind one
+gate, or the ungated ones). They take one branch after another from west to
+east, each ordered by placement, so a chain crosses to another branch only
+where it moves on. A hold check between two branches gets no common-path
+credit for the tree below the trunk. Such hops read about 20 ps less hold at
+FF and carried a quarter of the hold buffers on scan hops (runs, r25).
 
 Floorplan
 ---------
@@ -402,6 +408,37 @@ read up to 66.9 ps of clock slew (runs, r21 and r22). Every leaf is checked
 again on its global route against 50 ps at TT. A clock ECO on the routed
 database lists any leaf over 55 ps on extracted wires and gives it a stronger
 driver; its reroute is not yet usable (runs, r23).
+
+Timing closure
+--------------
+
+Setup is repaired at SS with a 5 ps margin from placement on. Hold is
+repaired twice, at SS, TT and FF together, with ``scan_en`` free so that one
+repair covers the paths of both modes.
+
+* The tree stage repairs hold on placement estimates with a 15 ps margin.
+* The routing stage repairs hold on the global routes. Its margin is the
+  largest loss of hold from the global routes to the extracted design, plus
+  the 5 ps that sign-off is to keep. On r24 that loss was at most 12.1 ps at
+  FF on every endpoint except the scan hops between two clock branches,
+  which lost up to 18.8 ps (runs, r25). The margin is therefore 17 ps, and
+  24 ps on the capture clock pins of hops between branches.
+
+Only the hold repair may use the kit's delay cells (HB1xp67 to HB4xp67),
+which are characterized at SS, TT and FF. One of them can stand for a chain
+of BUFx2.
+
+Synthesis maps every scan flip-flop to LVT. Once the tree is built, a
+flip-flop becomes RVT where its setup slack at SS is at least 40 ps at its
+output and 15 ps at its inputs. The RVT flip-flop's clock-to-output is
+27.5 ps longer at SS and 9.1 ps longer at FF, and it draws about 4% less
+clock power (runs, r28).
+
+A register whose clock arrives at least 30 ps before the tree's balance
+target gets a BUFx2 delay buffer in front of its clock pin for each 15 ps.
+From 15 ps, as up to release 1.0.1, that took 1,786 buffers clocked every
+cycle, about 2.9 mW at the workload, for 16 ps of skew that the 80 ps limit
+does not need (runs, r25 and r28).
 
 Power grid
 ----------
