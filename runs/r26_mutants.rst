@@ -15,7 +15,8 @@ bars of 26 and 14::
 The command's own proofs were undecided after their time limit. In r26 we
 proved three of the survivors equivalent to the design with sby, and showed
 that the fourth is a real fault that the check's start state hides. One of the
-three proofs did not repeat in r27 (Repeat, below). The bench
+three proofs did not repeat in r27 (Repeat, below), and since r29 it decides on
+every run (Decided proof, below). The bench
 and the draw are unchanged.
 
 Proofs
@@ -159,3 +160,89 @@ on how fast the machine runs, and in r27 other runs shared the machine. The
 equivalence of survivor 11 therefore rests on one run, and we count it as
 undecided until the proof repeats. Survivors 2 and 106 repeated, and so did
 every control task that ran.
+
+Decided proof (r29)
+-------------------
+
+``sum_in_miter.sv`` no longer assumes that the two ``page_ready`` are equal
+while the registered reset is low. Instead the mutant's copy takes the
+design's ``page_ready`` in those cycles and a free input in the others, which
+admits exactly the input sequences that the assumption admitted, so the chain
+to ``survivor.sby`` is the same. ``sum_in.sby`` keeps ABC's ``scorr`` and
+``pdr``, and now writes out scorr's conflict limit (``-C 1000``, its default)
+and prints the model's size between the two. Nothing else changed: the
+survivor miter, the copies, the other proofs and the 19 tasks are as in r26.
+
+Why it decides on every run: sby's ABC engine folds an assumption into the
+property before ``scorr`` runs, so ``scorr`` could not pair the registers that
+``page_ready`` reaches, and it left 706 registers and 3,238 gates of the r27
+model (rebuilt from the old miter in r29) to ``pdr``, whose time limit per
+output is where r27 ran out of time. Without the assumption, ``scorr`` proves
+by one-step induction that every register of one copy equals its twin in the
+other and merges them. The model that reaches ``pdr`` then has no register and
+no gate (``lat = 0  and = 0`` in the engine log of every run below), every
+output is the constant 0, and ``pdr`` proves it in 0.01 s. ``scorr`` stops a
+SAT call at a count of conflicts, not at a time, and its simulation starts from
+the same seed, so the same model gives the same reduction on any load; the
+load only changes how long it takes. The survivor half, ``survivor.sby``
+ready_reset, was already decided by smtbmc's induction at its fixed depth of
+4 (yices, no time limit); ``pdr`` runs beside it and returned nothing in the
+runs whose logs were kept (2, 3 and a trial). k-induction with smtbmc on the input stage miter, with every register of
+the two copies asserted equal (1-inductive), was tried first and did not end:
+yices was still on the first induction step when sby's 1,800 s limit stopped
+it.
+
+The control is the same set-up on ``sum_in_owner``, which must fail:
+``scorr`` keeps 9,522 registers and ``pdr`` finds a differing output at
+frame 4, 5 and 4 of the three runs, in 1.4 to 1.8 s.
+
+``make -j3 mutant_proofs`` from an empty build folder, three times. The load
+is the machine's one-minute average, our own jobs included (four readings in
+run 1, one each 30 s in runs 2 and 3). The third run was held to two cores
+(``taskset -c 13,14``) with two busy loops on the same cores, so that each
+proof had about half a core or less. One loop was stopped 20 s before that run
+ended, with only the owner task left, since it neared sby's guard::
+
+  run  jobs  load          wall     result
+  1    3     2.5 to 5.4    621 s    all 19 tasks ended as expected
+  2    3     3.5 to 6.6    690 s    all 19 tasks ended as expected
+  3    3     4.3 to 12.1   1,744 s  all 19 tasks ended as expected
+
+Every task's result, each as expected, and its sby time in seconds:
+
+====================================  ======  =====  =====  =====
+task                                  result  run 1  run 2  run 3
+====================================  ======  =====  =====  =====
+``result.sby`` mask                   PASS       61     62    265
+``result.sby`` polarity               FAIL        5      5     17
+``wipe.sby`` last_word                PASS       39     42    189
+``wipe.sby`` bank_busy                FAIL        1      1      3
+``trace_rules.sby`` window            PASS        0      0      1
+``trace_rules.sby`` bits              PASS        6      6     29
+``trace_rules.sby`` window_busy       FAIL        0      0      0
+``trace_rules.sby`` bits_busy         FAIL        0      0      1
+``trace_rules.sby`` bits_length       FAIL        0      0      1
+``trace_rules.sby`` rule_length       FAIL       10      8     29
+``length_rules.sby`` sum_in           PASS        5      6     15
+``length_rules.sby`` survivor         PASS        0      0      1
+``length_rules.sby`` sum_in_short     FAIL        2      2      5
+``length_rules.sby`` survivor_length  FAIL        4      3     17
+``survivor.sby`` ready_reset          PASS       83     97    414
+``survivor.sby`` word_count           FAIL        1      2      5
+``survivor.sby`` word_done            FAIL       11     13     48
+``sum_in.sby`` ready_reset            PASS      159    177    524
+``sum_in.sby`` owner                  FAIL      558    626  1,475
+====================================  ======  =====  =====  =====
+
+Still not covered: the proofs start from zeros only, with ``scan_en`` at 0,
+and these units' gated flip-flops are read as enables. The reduction rests on
+the ABC of this Yosys (0.69); an ABC that paired fewer registers would leave
+the rest to ``pdr`` and its time limits again, which the engine log's
+``lat =`` line shows and the make does not check. The control's
+counterexample comes from ``pdr``, whose schedule is timed (its frame differed
+between runs). The load still sets how long the tasks take, and the control's
+``scorr`` is the longest of them: 558 s alone on a core, 1,475 s of sby's
+1,800 s guard in run 3. On a machine slower still it would end in TIMEOUT and
+stop the make without a wrong result; a longer guard for ``sum_in.sby``, or
+its two tasks first in the list, would leave more room. Survivor 95 stays a
+survivor, as above.

@@ -34,6 +34,21 @@ module sum_in_miter (
   logic [1:0]       ev_open;
   logic [1:0]       ev_drop;
 
+  // DECODE SIDE
+  // The two page_ready differ only while the registered reset is high, as survivor_miter.sv proves.
+  // The mutant's copy takes the design's page_ready outside that cycle and a free input in it. That
+  // is the same set of input sequences as an assumption of equality there, without a constraint in
+  // the model, so that ABC's scorr can pair the registers of the two copies by induction.
+  logic rst_q;
+  logic [1:0] ready;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
+  assign ready[0] = page_ready[0];
+  assign ready[1] = rst_q ? page_ready[1] : page_ready[0];
+
   acq_sum_in u_design (
     .clk             (clk),
     .rst             (rst),
@@ -56,7 +71,7 @@ module sum_in_miter (
     .sym_addr        (sym_addr[0]),
     .sym_wdata       (sym_wdata[0]),
     .page_valid      (page_valid[0]),
-    .page_ready      (page_ready[0]),
+    .page_ready      (ready[0]),
     .page_cand       (page_cand[0]),
     .page_num        (page_num[0]),
     .page_len        (page_len[0]),
@@ -90,7 +105,7 @@ module sum_in_miter (
     .sym_addr        (sym_addr[1]),
     .sym_wdata       (sym_wdata[1]),
     .page_valid      (page_valid[1]),
-    .page_ready      (page_ready[1]),
+    .page_ready      (ready[1]),
     .page_cand       (page_cand[1]),
     .page_num        (page_num[1]),
     .page_len        (page_len[1]),
@@ -101,20 +116,6 @@ module sum_in_miter (
     .ev_open         (ev_open[1]),
     .ev_drop         (ev_drop[1])
   );
-
-  // DECODE SIDE
-  // The two page_ready differ only while the registered reset is high, as survivor_miter.sv proves.
-  logic rst_q;
-
-  always_ff @(posedge clk) begin
-    rst_q <= rst;
-  end
-
-  always_comb begin
-    if (!rst_q) begin
-      assume (page_ready[0] == page_ready[1]);
-    end
-  end
 
   // EQUAL OUTPUTS
   always_comb begin
