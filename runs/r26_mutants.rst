@@ -15,7 +15,7 @@ bars of 26 and 14::
 The command's own proofs were undecided after their time limit. In r26 we
 proved three of the survivors equivalent to the design with sby, and showed
 that the fourth is a real fault that the check's start state hides. One of the
-three proofs did not repeat in r27 (Repeat, below), and since r29 it decides on
+three proofs did not repeat in r27 (Repeat, below), and since r33 it decides on
 every run (Decided proof, below). The bench
 and the draw are unchanged.
 
@@ -161,7 +161,7 @@ equivalence of survivor 11 therefore rests on one run, and we count it as
 undecided until the proof repeats. Survivors 2 and 106 repeated, and so did
 every control task that ran.
 
-Decided proof (r29)
+Decided proof (r33)
 -------------------
 
 ``sum_in_miter.sv`` no longer assumes that the two ``page_ready`` are equal
@@ -176,7 +176,7 @@ survivor miter, the copies, the other proofs and the 19 tasks are as in r26.
 Why it decides on every run: sby's ABC engine folds an assumption into the
 property before ``scorr`` runs, so ``scorr`` could not pair the registers that
 ``page_ready`` reaches, and it left 706 registers and 3,238 gates of the r27
-model (rebuilt from the old miter in r29) to ``pdr``, whose time limit per
+model (rebuilt from the old miter in r33) to ``pdr``, whose time limit per
 output is where r27 ran out of time. Without the assumption, ``scorr`` proves
 by one-step induction that every register of one copy equals its twin in the
 other and merges them. The model that reaches ``pdr`` then has no register and
@@ -243,6 +243,6 @@ counterexample comes from ``pdr``, whose schedule is timed (its frame differed
 between runs). The load still sets how long the tasks take, and the control's
 ``scorr`` is the longest of them: 558 s alone on a core, 1,475 s of sby's
 1,800 s guard in run 3. On a machine slower still it would end in TIMEOUT and
-stop the make without a wrong result; a longer guard for ``sum_in.sby``, or
-its two tasks first in the list, would leave more room. Survivor 95 stays a
-survivor, as above.
+stop the make without a wrong result. After these runs the guard of
+``sum_in.sby`` went from 1,800 to 7,200 s, which the three runs did not use.
+Survivor 95 stays a survivor, as above.

@@ -54,7 +54,7 @@ build folder, takes about 3 h 10 min on a 15-core machine (r24: stages 2 h
 | throughput with `res_ready` low 1 cycle in 4 | at most 520 cycles per candidate | 518 | r24 | d5c501f |
 | `CAND_MODE` write against a step 0 | a step 0 in the cycle of the write keeps the old type, later ones take the new | free-running write: old type to offset 3, new from offset 4 after the capture edge; write landing with the first beat after a core reset: its step 0 takes the new type (listed miss) | r24 | d5c501f |
 | line and branch coverage | 90% | 99.29% of lines, 98.73% of branches | r24 | d5c501f |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20; of the four survivors three are proved equivalent (the third's proof did not repeat in r27 and decides on every run since r29), and one is hidden by the check's start state (runs, r26, r27, r29) | r24, r26, r27, r29 | d5c501f |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20; of the four survivors three are proved equivalent (the third's proof did not repeat in r27 and decides on every run since r33), and one is hidden by the check's start state (runs, r26, r27, r33) | r24, r26, r27, r33 | d5c501f |
 | gate simulation | every run on both netlists, MBIST included | 24 of 24 | r24 | d5c501f |
 | equivalence, crossings | pass | pass on the final netlist | r22 | b41aa3a |
 | hand-off views | checked against the routed design | `check_views` passes on LEF, Liberty at SS, TT and FF and the SDC of both modes; sign-off's `rebuilt` holds the committed LEF and Liberty | r22 | b41aa3a |
@@ -90,7 +90,7 @@ The outline stays the one fixed at freeze.
 ## Open items
 
 Nothing is pending: the sign-off command has no open item, and the project's
-own row for `mutant_proofs` went in r29, when that target passed three times
+own row for `mutant_proofs` went in r33, when that target passed three times
 (below). These are the leftovers, each with its reason:
 
 - The macros' Liberty views are typical only, so timing through the macros,
@@ -103,7 +103,7 @@ own row for `mutant_proofs` went in r29, when that target passed three times
   r26 and again in r27. The reset term of the decode's page intake was proved
   in r26, but the repeat in r27 ended undecided at 1,800 s on the input
   stage's half of that proof, where ABC's `pdr` gives up on an output after a
-  time. Since r29 the input stage's miter hands the mutant's copy its
+  time. Since r33 the input stage's miter hands the mutant's copy its
   `page_ready` without an assumption, ABC's `scorr` then pairs every register
   of the two copies by induction with a conflict limit, and nothing is left
   for `pdr`: the proof decided in three runs, one of them on two shared cores.
@@ -186,7 +186,7 @@ about 25 minutes, of which global placement is 15 to 18 minutes.
 | `make ir_grid` | static IR of the grid alone at 1.25 times the expected peak power |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make mutant_proofs` | the sby proofs that three surviving mutants change no output, each also shown failing on a mutant that the bench kills (outside CI; 9 minutes in r26, undecided on one task in r27, 10 to 29 minutes at three jobs in r29, the longer on two shared cores) |
+| `make mutant_proofs` | the sby proofs that three surviving mutants change no output, each also shown failing on a mutant that the bench kills (outside CI; 9 minutes in r26, undecided on one task in r27, 10 to 29 minutes at three jobs in r33, the longer on two shared cores) |
 | `make unit` | the unit benches of the ACS array (at 32 and 16 butterflies), the FFT, the input group and the decode's symbol fetch |
 
 Tools the project needs: the `signoff` command (the project's sign-off),
