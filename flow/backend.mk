@@ -12,12 +12,13 @@ $(eval $(call stage,5_route.odb,route))
 
 # ECO ON THE ROUTED DATABASE
 # Nets renamed so that the netlist is legal Verilog, the clock branches reported and the clock leaves judged on
-# extracted parasitics; then the clock ECO resizes the drivers of the leaves that it listed.
+# extracted parasitics; then, on that extraction, SLVT logic cells with setup slack become LVT and the clock
+# ECO resizes the drivers of the leaves that it listed.
 eco: $(BUILD_DIR)/5_eco.odb
 $(eval $(call key,eco,$(BUILD_DIR)/5_route.odb flow/corners.tcl flow/clock_leaves.tcl flow/acq.sdc flow/eco.tcl))
 $(eval $(call stage,5_eco_names.odb,eco))
-$(BUILD_DIR)/reports/eco_leaves.txt: $(BUILD_DIR)/5_eco_names.odb
-$(eval $(call key,eco_clock,$(BUILD_DIR)/5_eco_names.odb $(BUILD_DIR)/reports/eco_leaves.txt flow/corners.tcl flow/clock_leaves.tcl flow/eco_clock.tcl))
+$(BUILD_DIR)/reports/eco_leaves.txt $(BUILD_DIR)/eco.spef: $(BUILD_DIR)/5_eco_names.odb
+$(eval $(call key,eco_clock,$(BUILD_DIR)/5_eco_names.odb $(BUILD_DIR)/eco.spef $(BUILD_DIR)/reports/eco_leaves.txt flow/corners.tcl flow/clock_leaves.tcl flow/acq.sdc flow/eco_clock.tcl))
 $(eval $(call stage,5_eco.odb,eco_clock))
 
 # FINAL VIEWS

@@ -1,3 +1,4 @@
+set corners SS
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/clock_leaves.tcl
 set build $::env(BUILD_DIR)
@@ -5,6 +6,62 @@ set reports $build/reports
 read_db $build/5_eco_names.odb
 design_settings
 set block [ord::get_db_block]
+
+# THRESHOLD VOLTAGE RECOVERY
+# An SLVT logic cell draws about 15% more internal power than its LVT twin, and the twins differ only in their
+# implant layers, so a swap keeps every pin and wire. On the ECO stage's extraction at SS in the functional
+# mode, each SLVT cell off the clock network becomes LVT, from the most slack down, where the setup slack at its
+# output stays at least 25 ps after the swap: 5 ps over the 20 ps that release 1.1 keeps at SS. The
+# self-test multiplexers in the SRAM wrappers stay as they are, because a slower slew at a macro pin took the
+# typical-only macro views far outside their tables (r29). Slower cells only add to the hold slack.
+set vt_slack 25.0
+read_spef_corners $build/eco.spef
+read_constraints func [list read_spef_corners $build/eco.spef]
+report_corners eco_vt_before
+set wns_before [sta::worst_slack -max]
+set candidates {}
+foreach cell [sta::network_leaf_instances] {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![regexp {^(.*)_ASAP7_75t_SL$} [$master getName] -> base]} continue
+  if {[regexp {^(SDF|ICG|DECAP|FILL|TAP)} $base] || [regexp {^u_[a-z]+_bank} [$inst getName]]} continue
+  set output ""
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] eq "output"} {
+      set output $pin
+    }
+  }
+  if {$output eq ""} continue
+  set net [[sta::sta_to_db_pin $output] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set slack [get_property $output slack_max]
+  if {$slack eq "" || $slack < $vt_slack} continue
+  lappend candidates [list $inst $output $slack [[ord::get_db] findMaster ${base}_ASAP7_75t_L] $master]
+}
+set swapped 0
+foreach item [lsort -real -decreasing -index 2 $candidates] {
+  lassign $item inst pin slack lvt slvt
+  if {[get_property $pin slack_max] < $vt_slack} continue
+  $inst swapMaster $lvt
+  if {[get_property $pin slack_max] < $vt_slack} {
+    $inst swapMaster $slvt
+    continue
+  }
+  incr swapped
+}
+puts "stage eco_clock: $swapped of [llength $candidates] SLVT logic cells to LVT"
+
+# The timer's incremental updates over thousands of swaps left a few arrivals stale (-5.4 ns on r24's database,
+# where a fresh session read +25.0 ps), so the parasitics and constraints are read again before the check.
+read_constraints func [list read_spef_corners $build/eco.spef]
+report_corners eco_vt
+# A swap is kept only while its own path keeps the slack, so the worst slack cannot drop below the lower of
+# the threshold and its value before.
+set wns [sta::worst_slack -max]
+if {$wns < min($wns_before, $vt_slack) - 0.05} {
+  error "setup WNS $wns ps after the threshold voltage recovery, $wns_before ps before"
+}
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_vt_electrical.txt
 
 # CLOCK ECO
 # The leaves that the ECO stage listed over 55 ps at TT on the extracted routing get the next stronger driver.
