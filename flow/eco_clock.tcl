@@ -11,9 +11,8 @@ set block [ord::get_db_block]
 # An SLVT logic cell draws about 15% more internal power than its LVT twin, and the twins differ only in their
 # implant layers, so a swap keeps every pin and wire. On the ECO stage's extraction at SS in the functional
 # mode, each SLVT cell off the clock network becomes LVT, from the most slack down, where the setup slack at its
-# output stays at least 25 ps after the swap: 5 ps over the 20 ps that release 1.1 keeps at SS. The
-# self-test multiplexers in the SRAM wrappers stay as they are, because a slower slew at a macro pin took the
-# typical-only macro views far outside their tables (r29). Slower cells only add to the hold slack.
+# output stays at least 25 ps after the swap, 5 ps over the 20 ps that release 1.1 keeps at SS. Slower cells
+# only add to the hold slack.
 set vt_slack 25.0
 read_spef_corners $build/eco.spef
 read_constraints func [list read_spef_corners $build/eco.spef]
@@ -24,7 +23,7 @@ foreach cell [sta::network_leaf_instances] {
   set inst [sta::sta_to_db_inst $cell]
   set master [$inst getMaster]
   if {[$master isBlock] || ![regexp {^(.*)_ASAP7_75t_SL$} [$master getName] -> base]} continue
-  if {[regexp {^(SDF|ICG|DECAP|FILL|TAP)} $base] || [regexp {^u_[a-z]+_bank} [$inst getName]]} continue
+  if {[regexp {^(SDF|ICG|DECAP|FILL|TAP)} $base]} continue
   set output ""
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin direction] eq "output"} {
