@@ -434,6 +434,13 @@ output and 15 ps at its inputs. The RVT flip-flop's clock-to-output is
 27.5 ps longer at SS and 9.1 ps longer at FF, and it draws about 4% less
 clock power (runs, r28).
 
+On the routed and extracted design, the ECO stage makes every SLVT logic
+cell off the clock network LVT where the setup slack at SS through it stays
+at least 25 ps, 5 ps over the 20 ps that the release keeps, taking the cells
+from the most slack down. The twins differ only in their implant layers, so
+no wire changes. An SLVT cell draws about 15% more internal power than its
+LVT twin (runs, r28 and r31).
+
 A register whose clock arrives at least 30 ps before the tree's balance
 target gets a BUFx2 delay buffer in front of its clock pin for each 15 ps.
 From 15 ps, as up to release 1.0.1, that took 1,786 buffers clocked every
