@@ -37,12 +37,24 @@ foreach cell [sta::network_leaf_instances] {
   if {$slack eq "" || $slack < $vt_slack} continue
   lappend candidates [list $inst $output $slack [[ord::get_db] findMaster ${base}_ASAP7_75t_L] $master]
 }
+# A weaker driver also slows the edges it drives. In r32 the first pass left 61 pins of the peak search at up
+# to 354 ps of slew against the 320 ps limit at SS, so a swap must also keep every pin of its net under
+# vt_slew.
+set vt_slew 280.0
+proc net_slew_ok {pin limit} {
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $load slew_max] > $limit} {
+      return 0
+    }
+  }
+  return 1
+}
 set swapped 0
 foreach item [lsort -real -decreasing -index 2 $candidates] {
   lassign $item inst pin slack lvt slvt
   if {[get_property $pin slack_max] < $vt_slack} continue
   $inst swapMaster $lvt
-  if {[get_property $pin slack_max] < $vt_slack} {
+  if {[get_property $pin slack_max] < $vt_slack || ![net_slew_ok $pin $vt_slew]} {
     $inst swapMaster $slvt
     continue
   }
@@ -61,6 +73,19 @@ if {$wns < min($wns_before, $vt_slack) - 0.05} {
   error "setup WNS $wns ps after the threshold voltage recovery, $wns_before ps before"
 }
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_vt_electrical.txt
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+  error "slew or capacitance violations after the threshold voltage recovery, see eco_vt_electrical.txt"
+}
+
+# CHAIN INPUT BUFFERS
+# The hold check from a scan_in port to the first flop of its chain counts from the register nearest the mean
+# clock arrival, which moves with the parasitics. In r32 the first flop of chain 3 lost 15.6 ps from the global
+# routes to extraction and read +1.0 ps at FF. The port buffers become RVT, the slowest twin, which adds about
+# 4 ps there, and the shift at 100 MHz has nanoseconds of setup to spare.
+set rvt_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+for {set k 0} {$k < 16} {incr k} {
+  [$block findInst scan_input$k] swapMaster $rvt_buffer
+}
 
 # CLOCK ECO
 # The leaves that the ECO stage listed over 55 ps at TT on the extracted routing get the next stronger driver.
