@@ -12,18 +12,20 @@ $(eval $(call stage,5_route.odb,route))
 
 # ECO ON THE ROUTED DATABASE
 # Nets renamed so that the netlist is legal Verilog, the clock branches reported and the clock leaves judged on
-# extracted parasitics; then, on that extraction, SLVT logic cells with setup slack become LVT and the clock
-# ECO resizes the drivers of the leaves that it listed.
-eco: $(BUILD_DIR)/5_eco.odb
+# extracted parasitics; then, on that extraction, SLVT logic cells with setup slack become LVT, the clock ECO
+# resizes the drivers of the leaves that it listed, and the slew ECO splits the nets that are over the limit.
+eco: $(BUILD_DIR)/5_eco_slew.odb
 $(eval $(call key,eco,$(BUILD_DIR)/5_route.odb flow/corners.tcl flow/clock_leaves.tcl flow/acq.sdc flow/eco.tcl))
 $(eval $(call stage,5_eco_names.odb,eco))
 $(BUILD_DIR)/reports/eco_leaves.txt $(BUILD_DIR)/eco.spef: $(BUILD_DIR)/5_eco_names.odb
 $(eval $(call key,eco_clock,$(BUILD_DIR)/5_eco_names.odb $(BUILD_DIR)/eco.spef $(BUILD_DIR)/reports/eco_leaves.txt flow/corners.tcl flow/clock_leaves.tcl flow/acq.sdc flow/eco_clock.tcl))
 $(eval $(call stage,5_eco.odb,eco_clock))
+$(eval $(call key,eco_slew,$(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/eco.spef flow/corners.tcl flow/acq.sdc flow/eco_slew.tcl))
+$(eval $(call stage,5_eco_slew.odb,eco_slew))
 
 # FINAL VIEWS
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
-$(eval $(call key,final,$(BUILD_DIR)/5_eco.odb flow/corners.tcl flow/acq.sdc flow/final.tcl))
+$(eval $(call key,final,$(BUILD_DIR)/5_eco_slew.odb flow/corners.tcl flow/acq.sdc flow/final.tcl))
 $(eval $(call stage,6_final.odb,final))
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb
 

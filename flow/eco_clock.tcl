@@ -18,6 +18,8 @@ read_spef_corners $build/eco.spef
 read_constraints func [list read_spef_corners $build/eco.spef]
 report_corners eco_vt_before
 set wns_before [sta::worst_slack -max]
+set slew_before [sta::max_slew_violation_count]
+set cap_before [sta::max_capacitance_violation_count]
 set candidates {}
 foreach cell [sta::network_leaf_instances] {
   set inst [sta::sta_to_db_inst $cell]
@@ -73,8 +75,12 @@ if {$wns < min($wns_before, $vt_slack) - 0.05} {
   error "setup WNS $wns ps after the threshold voltage recovery, $wns_before ps before"
 }
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_vt_electrical.txt
-if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
-  error "slew or capacitance violations after the threshold voltage recovery, see eco_vt_electrical.txt"
+# Violations that the routing left are the slew ECO's (eco_slew.tcl). The swaps may add none.
+set slew_after [sta::max_slew_violation_count]
+set cap_after [sta::max_capacitance_violation_count]
+puts "stage eco_clock: slew violations $slew_before before the swaps, $slew_after after; capacitance $cap_before, $cap_after"
+if {$slew_after > $slew_before || $cap_after > $cap_before} {
+  error "the threshold voltage recovery added slew or capacitance violations, see eco_vt_electrical.txt"
 }
 
 # CHAIN INPUT BUFFERS

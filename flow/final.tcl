@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/corners.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
-read_db $build/5_eco.odb
+read_db $build/5_eco_slew.odb
 design_settings
 
 # SUPPLIES
