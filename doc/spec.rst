@@ -441,6 +441,18 @@ from the most slack down. The twins differ only in their implant layers, so
 no wire changes. An SLVT cell draws about 15% more internal power than its
 LVT twin (runs, r28 and r31).
 
+The same stage makes the 16 chain input buffers RVT. The hold check from a
+``scan_in`` port to the first flip-flop of its chain counts from the register
+nearest the mean clock arrival, which moves with the parasitics, and in r32
+one such path lost 15.6 ps from the global routes to extraction.
+
+A net whose loads read more than 300 ps of slew at SS on that extraction,
+against the Liberty limit of 320 ps, is split by the slew ECO. A copy of its
+driver takes the farther half of the loads and goes into filler space near
+them, so that no other cell moves, and only that net's two parts are routed
+again. The routing stage repairs slew on global routes with 15% to spare, and
+one peak-search net of 117 loads in r32 still read 342 ps once extracted.
+
 A register whose clock arrives at least 30 ps before the tree's balance
 target gets a BUFx2 delay buffer in front of its clock pin for each 15 ps.
 From 15 ps, as up to release 1.0.1, that took 1,786 buffers clocked every

@@ -174,10 +174,11 @@ about 25 minutes, of which global placement is 15 to 18 minutes.
 | target | what it does |
 |---|---|
 | `make ci` | the test command |
-| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `route`, `eco`, `final` | the flow stages, each saved as a database under `build/acq/` |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `route`, `eco`, `final` | the flow stages, each saved as a database under `build/acq/` (`eco` takes the ECO stage's reports, the threshold voltage step and clock ECO, and the slew ECO) |
 | `make gds`, `views` | the GDS streamed from the final DEF, and the hand-off views (LEF, Liberty at SS, TT and FF, SPEF of each corner, SDC of each mode) |
 | `make check_views`, `check_views_bad` | holds the views to the routed design, and shows the check failing on ten spoiled copies |
 | `make signoff` | rebuilds everything from synthesis, runs `signoff run` whole and every project check on the final design; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make hold_classes`, `hold_classes_bad` | the hold cells of a final database by class (input port, SRAM pin, scan hop within a clock branch or across branches, functional), master and area, and the script shown failing on spoiled files |
 | `make power_breakdown`, `power_breakdown_bad` | the logic power of a sign-off folder by unit, cell class and register group, held to its `report.json`, and the script shown failing on eight spoiled folders |
 | `make ir_pictures`, `final_picture` | the IR maps of each rail from the sign-off's node voltages, and the final layout picture |
 | `make flow_checks` | unmatched constraints, unconstrained endpoints, illegal macros, open supply pins |
