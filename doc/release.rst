@@ -1,3 +1,65 @@
+Release 1.1
+===========
+
+Release 1.1 of Imstel-ACQ is the commit that adds this section; its design
+files and views are those of 48a60dd. The RTL and the locked testbench are
+unchanged from release 1.0.1. The layout of record is r32 (runs, r32).
+Release 1.0.1 stays buildable from its own commit, cc8f62b.
+
+What changed
+------------
+
+- Scan chains keep to the clock branches: 7 hops between branches, against
+  893.
+- The tree stage buffers single registers only from 30 ps early (16 delay
+  buffers, against 1,786), and makes scan flip-flops RVT where the SS setup
+  slack allows (10,652 of 10,936).
+- Hold repair may use the HB delay cells, and the routing stage's margin is
+  derived per class, 17 ps and 24 ps between branches (specification, Timing
+  closure).
+- The ECO stage makes SLVT logic cells LVT where setup keeps 25 ps at SS
+  (19,526 cells), makes the chain input buffers RVT, and a new slew ECO splits
+  a net over the slew limit without moving any other cell.
+- Survivor 11's proof decides on every run (runs, r33).
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` gives ``SIGNOFF PASS acq: 29 passed;
+not applicable: frozen, antenna, levels, faults, record``, and every check of
+the project's own passes (clock tree at SS, TT and FF, views, SLVT share
+2.46%, scan shift through 16 chains, four-state). ``signoff run --release``
+on the same build gives ``SIGNOFF PASS acq: 30 passed; not applicable:
+frozen, antenna, levels, faults``, record 25 of 25. ``signoff/pending`` is
+empty.
+
+==================================  ====================  ====================  ==========
+target                              release 1.0.1 (r22)   release 1.1 (r32)     state
+==================================  ====================  ====================  ==========
+hold cells, at most 4,900           9,851                 833                   met
+placed cells, at most 101,000       107,384               96,617                met
+cell area, 4% below r22             13,790.3 um2          13,031.5 um2 (-5.5%)  met
+logic power, at most 37.0 mW        41.18 mW              35.74 mW              met
+setup SS func, at least +20 ps      +32.3 ps              +24.9 ps              met
+hold SS / TT / FF, at least +5 ps   +16.3 / +10.6 / +6.4  +21.5 / +11.6 / +4.97  missed at FF
+insertion, skew at SS               278.9, 45.1 ps        289.7, 59.6 ps        met
+clock slew at TT, at most 60 ps     42.7 ps               39.7 ps               met
+SLVT share, at most 32%             21.73%                2.46%                 met
+static IR VDD / VSS, 2.4%           1.65% / 1.79%         1.64% / 1.78%         met
+==================================  ====================  ====================  ==========
+
+Listed misses
+-------------
+
+- Hold at FF reads +4.97 ps on one path, ``scan_in[3]`` to the first flop of
+  chain 3, 0.03 ps short of +5 ps. Two attempts were made (the routing
+  margin by class, then RVT chain input buffers, +1.0 to +4.97 ps); a delay
+  cell on that net is the next.
+- The three bench checks of release 1.0.1 stay listed
+  (``inav_doppler_latency``, ``fnav_doppler_latency``, ``same_cycle_step0``).
+- Clock gating of the enable registers (up to about 4 mW, an estimate) needs
+  an RTL change and is not in this release.
+
 Release 1.0.1
 =============
 

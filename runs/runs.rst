@@ -46,6 +46,13 @@ r27    2e9d28b  mutant proofs,    --        --        --         --        --   
                 undecided
 r28    c1b28b1  power, on copies  +32.3     0.0       +6.4       --        --     41.18 mW        ``r28_power_breakdown.rst``
                                                                                    logic
+r29    899fe9a  global route      +4.4      0.0       +15.3      0         --     13,428 cells    ``r29_branch_chains.rst``
+r30    899fe9a  global route      +4.9      0.0       +16.6      0         --     13,031 cells    ``r30_rvt_flops.rst``
+r31    1eee882  ECO, on r24       +25.0     0.0       +6.4       --        --     40.55 mW        ``r31_vt_recovery.rst``
+                                                                                   logic
+r32    48a60dd  sign-off, pass    +24.9     0.0       +4.97      0         0      13,032 cells,   ``r32_release_1_1.rst``
+                                                                                   7,584 macros
+r33    25623a3  mutant proofs     --        --        --         --        --     --              ``r26_mutants.rst``
 =====  =======  ================  ========  ========  =========  ========  =====  ==============  =====================================
 
 WNS and TNS are setup at SS in ``func`` and hold the worst hold slack, with
@@ -62,4 +69,8 @@ of 30f95b0 and ran its sign-off at d5c501f with the renewed bench. r25 read
 r24's hold buffers on reruns of its tree and routing stages, r26 the
 surviving mutants, and r27 repeated r26's proofs. r28 read the logic power
 of r24's sign-off and measured power changes on copies of its final
-database, and its figures are r24's.
+database, and its figures are r24's. r29 and r30 ran the scan stage on r24's
+placement and the tree and routing stages up to detailed routing, and their
+figures are the routing stage's on global routes. r31 tried the threshold
+voltage step of the ECO stage on r24's databases. r32 is the build of record
+of release 1.1, and r33 decided the proof of survivor 11.

@@ -14,60 +14,53 @@ Doppler bin and the peak power. It is one flat ASAP7 block at 900 MHz with
 
 ## Targets and results
 
-The block is signed off. The run of record, r22, is `make signoff` on a
-clean clone with an empty build folder at commit b41aa3a, and r24 repeated it
-to the figure from a clean clone of 30f95b0, with the renewed bench of
-release 1.0.1 in its sign-off step. `signoff run` ends in `SIGNOFF PASS`
-with 29 checks passing, and `signoff run --release` with 30, since it also
-compares the recorded figures (25 of 25). Every check of the project's own passes
-on the final design (the clock tree at SS, TT and FF, the views, the SLVT
-share, the scan shift through all 16 chains and the four-state run). The
-bench lists two misses of the specification, given under open items. Release
-1.0 is commit c9639eb, and release 1.0.1, commit cc8f62b, adds its bench and
-records on the same design files (doc/release.rst). A full build, `make signoff` from an empty
-build folder, takes about 3 h 10 min on a 15-core machine (r24: stages 2 h
-10 min, of which routing 76 min, and the sign-off step 57 min, of which
-`signoff run` 19 min).
+The block is signed off. The run of record of release 1.1, r32, is one
+`make signoff SIGNOFF_FLAGS=--record` build from an empty build folder on a
+clean clone, whose stages ran at 860758e (synthesis to the ECO stage) and
+98db683 (the ECO steps, final stage and views) and whose sign-off step ran at
+48a60dd (runs, r32). `signoff run` ends in `SIGNOFF PASS` with 29 checks
+passing, `signoff run --release` with 30 (record 25 of 25), and every check
+of the project's own passes. Release 1.1 cuts the logic power at the workload
+from 41.18 to 35.74 mW, the hold cells from 9,851 to 833 and the cell area by
+5.5% against release 1.0.1 (r22). Its one miss is hold at FF, +4.97 ps
+against the +5 ps that the release asked for (open items). Releases are
+listed in doc/release.rst.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| setup, extracted | no violation, 1.111 ns at SS | func: SS +32.3 ps, TT +246.7 ps, FF +311.6 ps; shift: SS +670.4 ps | r22 | b41aa3a |
-| hold, extracted | no violation at SS and FF | SS +16.3 ps, TT +10.6 ps, FF +6.4 ps, in both modes | r22 | b41aa3a |
-| insertion delay, skew (own check) | 350 ps, 80 ps at every corner | SS 278.9 ps, 45.1 ps; TT 220.8 ps, 37.4 ps; FF 192.2 ps, 37.0 ps | r22 | b41aa3a |
-| clock slew | 60 ps at TT | 42.7 ps (r21: 66.9 ps at 18 ACS register pins) | r22 | b41aa3a |
-| port skew | 55.6 ps | 15.5 ps | r22 | b41aa3a |
-| slew, capacitance | Liberty limits | pass at SS, TT and FF in both modes | r22 | b41aa3a |
-| global route, detailed route | no overflow, clean | 0 overflow; 0 violations | r22 | b41aa3a |
-| DRC, LVS, antennas | clean | DRC clean on 77 of 384 windows; LVS by metal and vias (no LVS deck for ASAP7); ASAP7 has no antenna rules | r22 | b41aa3a |
-| power at the workload | | 118.0 mW at TT: 76.8 mW macros, 41.2 mW logic (8.3 clock, 14.3 sequential, 18.5 combinational), 1.8 mW leakage | r22 | b41aa3a |
-| static IR at the workload's power | 2.4% per rail (3% at 1.25 times) | VDD 1.65% (r21: 2.48%), VSS 1.79% | r22 | b41aa3a |
+| setup, extracted | no violation, 1.111 ns at SS; release 1.1 keeps +20 ps at SS | func: SS +24.9 ps, TT +216.9 ps, FF +277.7 ps; shift: SS +669.2 ps | r32 | 48a60dd |
+| hold, extracted | no violation at SS and FF; release 1.1 asks +5 ps | SS +21.5 ps, TT +11.6 ps, FF +4.97 ps, in both modes; worst `scan_in[3]` to `u_sum_in/u_soft_symbol/partial[6][48]` SI | r32 | 48a60dd |
+| hold cells | release 1.1: at most 4,900 | 833 HB4xp67 (85.0 um2): input port 128, SRAM pin 1, scan hop within a branch 472, across branches 1, functional 231 (r22: 9,851 BUFx2) | r32 | 48a60dd |
+| insertion delay, skew (own check) | 350 ps, 80 ps at every corner | SS 289.7 ps, 59.6 ps; TT 228.7 ps, 50.0 ps; FF 195.9 ps, 44.8 ps | r32 | 48a60dd |
+| clock slew | 60 ps at TT | 39.7 ps | r32 | 48a60dd |
+| port skew | 55.6 ps | 18.8 ps | r32 | 48a60dd |
+| slew, capacitance | Liberty limits | pass at SS, TT and FF in both modes | r32 | 48a60dd |
+| global route, detailed route | no overflow, clean | 0 overflow; 0 violations | r32 | 48a60dd |
+| DRC, LVS, antennas | clean | DRC clean on the windows that sign-off draws; LVS by metal and vias (no LVS deck for ASAP7); ASAP7 has no antenna rules | r32 | 48a60dd |
+| power at the workload | release 1.1: logic at most 37.0 mW | 112.5 mW at TT: 76.8 mW macros, 35.74 mW logic (5.50 clock, 13.80 sequential, 16.44 combinational; r22 8.33, 14.33, 18.52) | r32 | 48a60dd |
+| static IR at the workload's power | 2.4% per rail (3% at 1.25 times) | VDD 1.64% (11.5 mV), VSS 1.78% (12.5 mV) | r32 | 48a60dd |
 | static IR, grid only, 1.25 times the power | 3% per rail | VDD 2.13%, VSS 1.95% | r18 | 8255f9b |
-| throughput | at most 520 cycles per candidate | workload 518; F/NAV pages in rotation 516; F/NAV with L5 pages loading 518 | r22 | b41aa3a |
-| interleaved candidates | about 1,100 cycles per candidate | 1,097 | r22 | b41aa3a |
-| cells | 100,000 at most, synthesized (50,000 planned) | 99,171 synthesized, 107,384 placed with tree, repair and hold buffers (about twice the plan) | r22 | b41aa3a |
-| outline | 239.76 x 159.84 um, fixed at RTL freeze | 239.76 x 159.84 um; utilization 56.10% at the floorplan, 58.8% routed | r22 | b41aa3a |
-| SLVT share | at most 32% of cells | 21.73% (23,339 of 107,384 cells) | r22 | b41aa3a |
-| scan | 16 chains, one on reg_clk, shift through every chain | 16 chains, shift through every chain passes on the final netlist | r22 | b41aa3a |
-| four-state simulation | no unknown control output after reset | passes on the final netlist | r22 | b41aa3a |
-| bench on the RTL | every run passes | 12 runs, 16 items, two checks listed as misses | r24 | d5c501f |
-| interleaved stages at the ports | decode records of pages back to back at most L + W + 16 apart (256 I/NAV, 390 F/NAV); a lone page's last beat to its decode header 426 and 682, to its Doppler header 946 and 1,202 | 245 and 377; 283 and 531; 1,020 and 1,268 (listed miss) | r24 | d5c501f |
-| throughput with `res_ready` low 1 cycle in 4 | at most 520 cycles per candidate | 518 | r24 | d5c501f |
-| `CAND_MODE` write against a step 0 | a step 0 in the cycle of the write keeps the old type, later ones take the new | free-running write: old type to offset 3, new from offset 4 after the capture edge; write landing with the first beat after a core reset: its step 0 takes the new type (listed miss) | r24 | d5c501f |
-| line and branch coverage | 90% | 99.29% of lines, 98.73% of branches | r24 | d5c501f |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20; of the four survivors three are proved equivalent (the third's proof did not repeat in r27 and decides on every run since r33), and one is hidden by the check's start state (runs, r26, r27, r33) | r24, r26, r27, r33 | d5c501f |
-| gate simulation | every run on both netlists, MBIST included | 24 of 24 | r24 | d5c501f |
-| equivalence, crossings | pass | pass on the final netlist | r22 | b41aa3a |
-| hand-off views | checked against the routed design | `check_views` passes on LEF, Liberty at SS, TT and FF and the SDC of both modes; sign-off's `rebuilt` holds the committed LEF and Liberty | r22 | b41aa3a |
-| continuous integration | about 20 minutes | 29.5 minutes for `.ci/run` on a clean clone with an empty home, with sign-off checks and hold analysis running beside it (25 minutes alone, r15) | CI | 8b5876f |
-| continuous integration, release 1.0.1 | about 20 minutes | 31.5 minutes for `.ci/run` on a clean clone with an empty home, with `make mutant_proofs` beside it; passed | CI | 2e9d28b |
+| throughput | at most 520 cycles per candidate | workload 518; F/NAV pages in rotation 516; F/NAV with L5 pages loading 518; `res_ready` low 1 cycle in 4: 518 | r32 | 48a60dd |
+| cells | 100,000 at most, synthesized; release 1.1: at most 101,000 placed | 99,171 synthesized, 96,617 placed | r32 | 48a60dd |
+| cell area | release 1.1: at least 4% below r22's 13,790.3 um2 | 13,031.5 um2 (-5.5%) | r32 | 48a60dd |
+| outline | 239.76 x 159.84 um, fixed at RTL freeze | 239.76 x 159.84 um; utilization 56.7% routed | r32 | 48a60dd |
+| SLVT share | at most 32% of cells | 2.46% | r32 | 48a60dd |
+| scan | 16 chains, one on reg_clk, shift through every chain | 16 chains within clock branches (7 hops between branches), shift through every chain passes on the final netlist | r32 | 48a60dd |
+| four-state simulation | no unknown control output after reset | passes on the final netlist | r32 | 48a60dd |
+| bench on the RTL | every run passes | 12 runs, 16 items, three checks listed as misses (open items) | r32 | 48a60dd |
+| line and branch coverage | 90% | 99.29% of lines, 98.73% of branches | r32 | 48a60dd |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20; of the four survivors three are proved equivalent (survivor 11's proof decides on every run since r33), and one is hidden by the check's start state | r32, r26, r33 | 48a60dd |
+| gate simulation | every run on both netlists, MBIST included | 24 of 24 | r32 | 48a60dd |
+| equivalence, crossings | pass | pass on the final netlist | r32 | 48a60dd |
+| hand-off views | checked against the routed design | `check_views` passes on LEF, Liberty at SS, TT and FF and the SDC of both modes; sign-off's `rebuilt` holds the committed views (4 of 4) | r32 | 48a60dd |
+| continuous integration | about 20 minutes | 29.0 minutes for `.ci/run` on a clean clone with an empty home, with sign-off running beside it; passed | CI | 48a60dd |
 
-The runs are recorded in `runs/runs.rst`, and r22's record is
-`runs/r22_signoff_pass.rst`. The picture shows its final layout, which
-r24 redraws to the same file: macros in
+The runs are recorded in `runs/runs.rst`, and r32's record is
+`runs/r32_release_1_1.rst`. The picture shows its final layout: macros in
 grey, the input stage blue, the ACS array red, the trace-back orange, the
 wipe olive, the FFT green, the result output purple and the register port
 pink. The peak-case IR maps of each rail are `runs/img/ir_VDD.png` and
-`runs/img/ir_VSS.png` (r24, with their scale and caption in the integration
+`runs/img/ir_VSS.png` (r32, with their scale and caption in the integration
 notes), and the grid's straps, pitches and widths are
 in the specification (Power grid).
 
@@ -116,15 +109,12 @@ own row for `mutant_proofs` went in r33, when that target passed three times
   Global placement is 15 to 18 minutes of it, nearly all in the timing-driven
   placement; the first placement, which places the pins, takes 25 s, and a
   trial without routability-driven placement was no faster.
-- Hold at FF is +6.4 ps (r22, r24). The tree and routing stages added 4,394
-  and 5,457 hold buffers, about 9% of the placed cells, 86% of them on scan
-  hops. Read in runs, r25: the routing stage's buffers are the 5 ps between
-  its 20 ps margin and the tree stage's 15 ps, and sign-off's worst hold is a
-  scan hop between two clock branches, which the margin does not cover. The
-  changes that r25 points to (a routing margin of 15 ps with 20 ps kept on
-  hops between branches, chains stitched within each branch, delay cells for
-  hold, fewer single-register delay buffers) are estimates and were not built.
-  No layout change is made in release 1.0.1.
+- Hold at FF is +4.97 ps in sign-off (r32), 0.03 ps short of the +5 ps that
+  release 1.1 asked for, on one path: `scan_in[3]` to the first flop of
+  chain 3, whose input delay counts from the register nearest the mean clock
+  arrival. RVT chain input buffers took it from +1.0 ps; a delay cell on that
+  net, placed and routed by the slew ECO's method, was not built. The next
+  worst endpoint reads about +11.8 ps.
 - The clock ECO's resize and reroute path did not run in r22, since no leaf
   was over its threshold. Tried on r22's routed database with two leaves
   listed by hand, its detailed route stopped with DRT-1231 at a pin of a net
@@ -133,14 +123,10 @@ own row for `mutant_proofs` went in r33, when that target passed three times
   there at the time of the error and was not kept.
 - The design has about twice the planned 50,000 cells (99,171 synthesized,
   r22), 1% under the specification's ceiling of 100,000. No function was cut.
-- The logic draws 41.2 mW at the workload against the 20 mW of the plan
-  (r22). The grid is sized for sign-off's 118.0 mW, which adds 3.5 and 3 mW
-  to each macro's own power. About 19 mW of the logic power is the clock
-  (runs, r28). Measured on copies of r24's final database, dropping the
-  single-register delay buffers saves about 2.9 mW with skew inside 60 ps,
-  RVT scan flops where setup allows about 0.65 mW, and gating the enable
-  registers that rarely change would save at most about 4 mW (an estimate).
-  None of these was built.
+- The logic draws 35.74 mW at the workload (r32) against the 20 mW of the
+  plan. The registers' clock pins are most of the sequential group; gating
+  the enable registers that rarely change would save up to about 4 mW (r28,
+  an estimate) and needs an RTL change, which release 1.1 does not make.
 - The bench lists three checks as misses of the released RTL (r24, d5c501f). A listed check prints `BENCH MISS` with its figure and
   leaves the run passing, and it fails the run once it is met.
   - `inav_doppler_latency` and `fnav_doppler_latency` (run `interleave`): an
