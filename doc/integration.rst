@@ -6,9 +6,11 @@ GDS, a LEF abstract, a Liberty timing model per corner, the netlist, the
 extracted parasitics per corner and the SDC of each mode. These notes are for
 an integrator who has only those views.
 
-Every measured figure names the run it comes from. The run of record is r22
-(commit b41aa3a), whose views are the committed ones in ``views/``; its
-figures are gathered in the first table. The conventions of the models were
+Every measured figure names the run it comes from. The views committed in
+``views/`` are those of r32 (release 1.1, commit 48a60dd), whose figures are
+in the README and in runs, r32. The tables below still give r22's figures
+(release 1.0.1); they have not yet been renewed from r32, and the scan chain
+lengths and clock insertion of r32 differ from them. The conventions of the models were
 measured on r16's views, which the text names.
 
 Figures (r22)
