@@ -84,7 +84,14 @@ The outline stays the one fixed at freeze.
 
 Nothing is pending: the sign-off command has no open item, and the project's
 own row for `mutant_proofs` went in r33, when that target passed three times
-(below). These are the leftovers, each with its reason:
+(below). Release 1.1's hold target at FF (+5 ps) is missed by 0.03 ps, but no
+check fails under it (sign-off asks for no violation), so it has no pending
+row and is listed below. These are the leftovers, each with its reason:
+
+- The integration notes' tables (figures, pins, IR, scan chain inversion)
+  still give r22's figures, and say so. The views in `views/` are r32's, and
+  r32's chain lengths and clock insertion differ from those tables, so they
+  must be renewed before an integrator relies on them.
 
 - The macros' Liberty views are typical only, so timing through the macros,
   the macro power and the IR drop that rests on it are estimates.
