@@ -200,7 +200,8 @@ table.
 
 Both resets, ``rst_n`` (core) and ``reg_rst_n`` (register port), are
 asynchronous, active low, and synchronized inside by two flip-flops in their own
-clock domain. Each must be held for at least two cycles of a running clock.
+clock domain. The pin clears the ``reg_rst_n`` synchronizer at once, so the
+port drops ``cfg_ack`` and clears ``cfg_rdata`` while the pin is low. Each must be held for at least two cycles of a running clock.
 At power-up both are asserted together, with both clocks running, and
 ``rst_n`` is released no earlier than five ``reg_clk`` cycles after
 ``reg_rst_n`` was asserted: the core side of the register handshake takes its
@@ -253,9 +254,11 @@ functional mode holds ``scan_en`` at 0.
 Memory self-test. A register write of 1 to ``MBIST_CTRL`` (address 0x04) bit
 0 starts it, unless it is running. The start waits for the record being sent
 on the result stream to end, then drops every page in flight (adding them to
-``DROP_COUNT``) and holds ``sum_ready`` low until the test is done. It runs
+``DROP_COUNT``) and holds ``sum_ready`` low until the test is done.
+``sum_ready`` falls at the start, also while it waits for the record. It runs
 March C- on every macro at the core clock, the ten single-port macros together
-and then the two FFT banks, in about 3,900 ``clk`` cycles. ``MBIST_CTRL`` bit
+and then the two FFT banks. A test alone holds ``sum_ready`` low for 3,848
+``clk`` cycles. ``MBIST_CTRL`` bit
 0 reads 1 while it runs. Then ``MBIST_STATUS`` (0x05) gives done (bit 0),
 pass (bit 1) and a fail bit per macro from bit 4 upward:
 ``u_corr_bank[0..3]``, ``u_sym_bank[0..1]``, ``u_surv_bank[0..3]``,

@@ -114,8 +114,8 @@ Throughput. When whole pages of 512 steps arrive one after another in
 rotation over at least three candidates, one candidate completes every 520
 cycles or less. When the pages of eight candidates are interleaved beat by
 beat, every symbol region is held from a page's first beat to its wipe, and
-the rate is about one candidate per 1,100 cycles (the bench run
-``interleave`` measures 1,097 over its first round). One or two candidates in
+eight 512-step pages give their eighth Doppler header at most 9,200 cycles
+after the first beat (13,300 at 16 butterflies). One or two candidates in
 rotation are limited the same way. Interleaved Galileo pages in rotation over
 at least three candidates also complete one candidate every 520 cycles or
 less, with pages of any type loading into the same symbol bank.
@@ -218,11 +218,14 @@ addr     name                access  reset         bits
 shift S of the quantizer (specification, Reference arithmetic). A change
 applies to beats that reach the averaging stage after the write; the order
 against beats already in flight is free, so a host changes it only with no
-page in flight.
+page in flight. Each field takes effect at its own stage, so a beat in flight
+can see k or S alone changed.
 
 ``CAND_CLEAR`` clears the phase average and the last rotation angle of each
 candidate whose bit is 1. It reads as zero. Against beats of that candidate
-in flight the order is free.
+in flight the order is free, but the clear always falls between two of them.
+The angle is cleared at a later stage than the average, so a beat in flight
+can see the angle cleared and not the average.
 
 ``CAND_MODE`` bits [9+2c:8+2c] give the interleaving type of candidate c:
 0 none, 1 the 30 x 8 interleaver of I/NAV (pages of 120 steps), 2 the
@@ -257,17 +260,21 @@ A write of 1 to ``MBIST_CTRL`` bit 0 starts the self-test, unless it is
 running already. The start waits until no record is being sent on the result
 stream (a header has been sent and its last beat not), then drops every page
 in flight, adds their number to ``DROP_COUNT``, and holds ``sum_ready`` low
-until the test is done. The phase averages and angles of all candidates are
+until the test is done. ``sum_ready`` falls at the start, also while it waits
+for the record. A page is in flight from the cycle in which its step 0 is
+accepted, also while that beat waits for its candidate's buffers. The phase averages and angles of all candidates are
 cleared. The test runs March C- on every macro at the core clock, first the
-ten single-port macros together and then the two FFT banks, in about 3,900
-cycles. After it, every candidate starts again at step 0.
+ten single-port macros together and then the two FFT banks. A test alone
+holds ``sum_ready`` low for 3,848 cycles. After it, every candidate starts
+again at step 0.
 
 Resets
 ------
 
 Both resets are asynchronous inputs, active low, and are synchronized in
 their own clock domains by two flip-flops. Each must be held for at least two
-cycles of a running clock. All flip-flops have synchronous resets.
+cycles of a running clock. All flip-flops have synchronous resets, except
+the two of the ``reg_rst_n`` synchronizer, which the pin clears at once.
 
 A core reset alone (``rst_n``) empties the pipeline, drops every page in
 flight without a count, holds ``sum_ready`` and ``res_valid`` low, and
@@ -275,14 +282,20 @@ returns all registers to their reset values. It can end a record before
 ``res_last``. It does not touch the core side of the register handshake, so an
 access that was acknowledged before the reset is never served twice. A
 register request that arrives while the core is in reset waits, and is served
-once the core is out of reset. In the first cycle after the synchronized
+once the core is out of reset. An access under way when a core reset starts
+is served either before the reset, which then returns the register to its
+reset value, or after it, and is acknowledged once. In the first cycle after the synchronized
 reset falls the block accepts a beat, and the register port completes an
 access that was waiting.
 
 A register-port reset alone (``reg_rst_n``) drops ``cfg_ack``, clears
 ``cfg_rdata`` and resets the core side of the handshake, which is reset by
-``reg_rst_n`` synchronized into ``clk``. The core keeps running and its
-registers keep their values. The host starts again with ``cfg_req`` low.
+``reg_rst_n`` synchronized into ``clk``. ``cfg_ack`` and ``cfg_rdata`` are
+cleared by the second ``reg_clk`` edge that sees ``reg_rst_n`` low at the
+latest, and an access that the reset met is never acknowledged. The core
+keeps running and its registers keep their values. The host starts again
+with ``cfg_req`` low, and an access raised in the first cycle after the
+release is served in full.
 
 At power-up both resets are asserted together, and ``rst_n`` is released
 no earlier than five ``reg_clk`` cycles after ``reg_rst_n`` was asserted with

@@ -69,7 +69,11 @@ header on the port:
   its decode header, the page passes the end of the input (26), the decode
   (L + 16), the trace-back stage (L + W + 16) and the result output (8), so
   at most 2L + W + 66 cycles.
-* To its Doppler header the FFT adds 520, so at most 2L + W + 586 cycles.
+* To its Doppler header the FFT adds 520, so at most 2L + W + 586 cycles
+  for an interleaved page. Without interleaving a lone page reaches its
+  Doppler header L + W + 775 cycles after its last beat (2L + W + 775 at 16
+  butterflies), since the wipe fills the window to 128 words and the offset
+  is interpolated after the last pass.
 * Two pages of candidates on different symbol banks, sent back to back, have
   their decode records at most L + W + 16 cycles apart, because the
   trace-back stage is the slowest of the first three and the second page's
@@ -97,7 +101,10 @@ for it, and the bench lists both checks as misses.
 Sizing parameter. ``ACS_BUTTERFLIES`` is 32, one trellis step a cycle. At 16
 a step takes two cycles, the metrics of the first half-step are held in a
 staging register and all 64 are written at the end of the second cycle, and a
-candidate completes every 1,040 cycles.
+candidate completes every 1,040 cycles. At 16 butterflies the decode takes up
+to 2L + 16 cycles, so the decode header comes at most 3L + W + 66 cycles after
+the last beat and back-to-back decode records at most
+max(L + W + 16, 2L + 16) apart.
 
 Reference arithmetic
 --------------------
@@ -306,8 +313,11 @@ and ``scan_en`` is 1.
 
 Each reset is synchronized in its own domain by ``acq_sync`` and then
 registered once more in each unit, so that the fanout is spread over the
-units. The core side of the register handshake is reset by ``reg_rst_n``
-synchronized into ``clk``.
+units. The synchronizer of ``reg_rst_n`` is cleared by the pin itself and
+released through its two flip-flops, so the ``reg_clk`` side of the port
+takes the reset at the first edge that sees the pin low. That side stays in
+reset until the core side of the handshake, which is reset by ``reg_rst_n``
+synchronized into ``clk``, has been reset as well.
 
 The register port captures the command in ``reg_clk`` flip-flops with the
 request. The request level crosses through ``acq_sync`` with the command held
