@@ -14,17 +14,12 @@ Doppler bin and the peak power. It is one flat ASAP7 block at 900 MHz with
 
 ## Targets and results
 
-The block is signed off. The run of record of release 1.1, r32, is one
-`make signoff SIGNOFF_FLAGS=--record` build from an empty build folder on a
-clean clone, whose stages ran at 860758e (synthesis to the ECO stage) and
-98db683 (the ECO steps, final stage and views) and whose sign-off step ran at
-48a60dd (runs, r32). `signoff run` ends in `SIGNOFF PASS` with 29 checks
-passing, `signoff run --release` with 30 (record 25 of 25), and every check
-of the project's own passes. Release 1.1 cuts the logic power at the workload
-from 41.18 to 35.74 mW, the hold cells from 9,851 to 833 and the cell area by
-5.5% against release 1.0.1 (r22). Its one miss is hold at FF, +4.97 ps
-against the +5 ps that the release asked for (open items). Releases are
-listed in doc/release.rst.
+The block is not signed off. Three repairs of the RTL (the CAND_MODE sample
+and open count of a waiting step 0, the register-port reset, and CAND_CLEAR
+against beats in flight) changed the design after release 1.1, and no
+`make signoff` from a clean checkout has passed on it yet. The figures below
+are those of release 1.1 (r32, RTL before the repairs) until that run
+passes. Releases are listed in doc/release.rst.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -68,7 +63,7 @@ in the specification (Power grid).
 
 The RTL was frozen at commit 269204b. From then on, an RTL change needs a
 reason from a report, a review finding or a failing test, and the commit that
-makes it names that reason. Three changes followed:
+makes it names that reason. These changes followed:
 
 - the reset of the peak search's step counts, for the four-state run of the
   synthesized netlist (r11);
@@ -77,6 +72,13 @@ makes it names that reason. Three changes followed:
   timing, and the workload still measures 518 cycles per candidate;
 - the peak search's accumulator without a hold term, for the four-state run
   of the r20 netlists, which kept one of its bits unknown (936ab88, r20).
+- three repairs against rules of the interface, each with a bench test that
+  fails without it: a step 0 that waits for its candidate's buffers takes
+  `CAND_MODE` and counts as in flight from its accept at the port (35b15b7);
+  `CAND_CLEAR` reaches the average read early for the next beat (f08665f);
+  the register-port reset clears `cfg_ack` and `cfg_rdata` while `reg_rst_n`
+  is low, so an access that the reset met is never acknowledged after it
+  (82c0c10).
 
 The outline stays the one fixed at freeze.
 
@@ -134,22 +136,13 @@ row and is listed below. These are the leftovers, each with its reason:
   plan. The registers' clock pins are most of the sequential group; gating
   the enable registers that rarely change would save up to about 4 mW (r28,
   an estimate) and needs an RTL change, which release 1.1 does not make.
-- The bench lists three checks as misses of the released RTL (r24, d5c501f). A listed check prints `BENCH MISS` with its figure and
+- The bench lists two checks as misses of the RTL (r24, d5c501f). A listed check prints `BENCH MISS` with its figure and
   leaves the run passing, and it fails the run once it is met.
   - `inav_doppler_latency` and `fnav_doppler_latency` (run `interleave`): an
     interleaved page alone reaches its Doppler header 1,020 (I/NAV) and 1,268
     (F/NAV) cycles after its last beat, against 946 and 1,202 from the stage
     figures (specification, Candidate pipeline). The peak search interpolates
     the offset after the last FFT pass. The rate is not affected.
-  - `same_cycle_step0` (run `regs_mbist`): a `CAND_MODE` write raised under a
-    core reset lands in the first cycle after it, in which the block also takes
-    its first beat. A step 0 taken in that cycle gets the new type, where the
-    interface (Register map) keeps the old one. The input stage samples
-    `CAND_MODE` when the beat leaves its skid register, a cycle after the
-    accept. Away from a reset the ports do not show the cycle in which a write
-    lands, so the sweep of a free-running write checks only that the type
-    changes once, between neighbouring offsets, and never before the request
-    has passed its synchronizer.
 - The rate under output backpressure is measured with `res_ready` low in one
   cycle of every four, not with longer bursts. A trial with bursts of 32 low
   cycles in every 128, not kept, read 519 cycles per candidate on average with
