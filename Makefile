@@ -157,7 +157,7 @@ flow_checks_bad: $(BUILD_DIR)/3_scan.odb
 	grep -q "FLOW CHECK FAIL: 1 constraints match nothing" $(BUILD_DIR)/logs/flow_checks_bad_sdc.log
 	@echo "flow_checks fails on a constraint that matches nothing, as it must"
 
-# The floorplan check must fail on a database with a turned macro.
+# The floorplan check must fail on a database with a turned macro, and on a floorplan with a plain flop.
 check_floorplan_bad: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_place.odb
 	SOURCE_DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/bad_turned.odb \
 	$(OPENROAD) -log $(BUILD_DIR)/logs/bad_turned.log tests/cases/turned_macro.tcl > /dev/null
@@ -167,6 +167,16 @@ check_floorplan_bad: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_place.odb
 	fi
 	grep -q "turned by 90 degrees" $(BUILD_DIR)/logs/check_floorplan_bad.log
 	@echo "check_floorplan fails on a turned macro, as it must"
+	echo "read_db $(BUILD_DIR)/2_floorplan.odb; odb::dbInst_create [ord::get_db_block]" \
+	  "[[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] bad_plain_flop; write_db $(BUILD_DIR)/bad_plain_flop.odb" \
+	  > $(BUILD_DIR)/bad_plain_flop.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/logs/bad_plain_flop.log $(BUILD_DIR)/bad_plain_flop.tcl > /dev/null
+	if FLOORPLAN_DB=$(BUILD_DIR)/bad_plain_flop.odb PLACED_DB=$(BUILD_DIR)/3_place.odb \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/check_floorplan_bad_flop.log scripts/check_floorplan.tcl > /dev/null; then \
+	  echo "check_floorplan passed a flop without a scan twin"; exit 1; \
+	fi
+	grep -q "1 flops at the floorplan have no scan twin" $(BUILD_DIR)/logs/check_floorplan_bad_flop.log
+	@echo "check_floorplan fails on a flop without a scan twin, as it must"
 
 # OWN CHECKS
 CHECKS_DIR := build/checks

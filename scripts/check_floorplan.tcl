@@ -53,14 +53,25 @@ puts [format "utilization at the floorplan %.2f%%" $utilization]
 if {$utilization > $utilization_ceiling} {
   fail [format "utilization %.2f%% is above %.0f%%" $utilization $utilization_ceiling]
 }
+# The two flops of the reg_rst_n synchronizer are cleared by the pin, and the kit has no scan flop with an
+# asynchronous clear, so they are the only flops left out of the chains.
 set plain_flops 0
+set reset_flops 0
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {![string match DFF* $master]} continue
+  if {[string match DFFASRHQN* $master] && [string match u_port_rst_sync/* [$inst getName]]} {
+    incr reset_flops
+  } else {
     incr plain_flops
   }
 }
+puts "flops without a scan twin: $reset_flops of the reg_rst_n synchronizer, $plain_flops others"
 if {$plain_flops} {
   fail "$plain_flops flops at the floorplan have no scan twin"
+}
+if {$reset_flops != 2} {
+  fail "$reset_flops flops of the reg_rst_n synchronizer with an asynchronous clear, 2 expected"
 }
 
 # PLACED DESIGN
