@@ -328,7 +328,9 @@ acknowledge arrives. Every crossing is flip-flop to flip-flop and bounded to
 
 Clock gates are ICG cells behind ``acq_clock_gate``, one per unit that can
 idle, with the test enable on ``scan_en``. Every flip-flop is on one of 16
-scan chains stitched by placement. One chain holds the ``reg_clk``
+scan chains stitched by placement, except the two of the ``reg_rst_n``
+synchronizer, which the pin clears and for which the kit has no scan
+flip-flop. One chain holds the ``reg_clk``
 flip-flops and the others the ``clk`` flip-flops, so no chain changes clock.
 The ``clk`` chains also keep to the clock branches (the registers behind one
 gate, or the ungated ones). They take one branch after another from west to
