@@ -1,4 +1,4 @@
-set corners SS
+set corners {SS FF}
 source $::env(FLOW_DIR)/corners.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
@@ -29,6 +29,30 @@ foreach pin [get_pins -hierarchical *] {
   }
 }
 puts "stage eco_slew: [llength $split] nets over $split_slew ps at SS"
+
+# SCAN INPUT DELAY
+# The hold check from a scan_in port to the first flop of its chain counts from the register nearest the mean
+# clock arrival, and extraction moves both that register's clock and the first flop's. In r34 the ECO stage's
+# extraction read -5.9 ps at FF from scan_in[11], and -1.9 ps with the RVT port buffer of the clock ECO. A
+# slower port buffer breaks the slew limit on the long port nets (up to 563 ps at SS with HB2xp67), so a chain
+# whose first hop reads less than scan_hold_margin at FF gets a delay cell just ahead of its first flop, placed
+# in filler space beside it like the copies above.
+set scan_hold_margin 15.0
+set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+set delayed {}
+for {set k 0} {$k < 16} {incr k} {
+  set path [lindex [find_timing_paths -from [get_ports scan_in[$k]] -path_delay min -corner FF] 0]
+  if {$path eq ""} {
+    error "no hold path from scan_in\[$k\] at FF"
+  }
+  set slack [get_property $path slack]
+  if {$slack >= $scan_hold_margin} continue
+  set load [sta::sta_to_db_pin [get_property $path endpoint]]
+  lappend delayed [list $k $load]
+  puts [format "stage eco_slew: scan_in\[%d\] reads %.1f ps of hold at FF at %s" $k $slack \
+    [[$load getInst] getName]]
+}
+puts "stage eco_slew: [llength $delayed] chains under $scan_hold_margin ps of hold at FF"
 
 proc centre {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -67,7 +91,36 @@ proc filler_run {x y width} {
   return $best
 }
 
-if {[llength $split]} {
+# A new cell in filler space near (x, y), driven from net, that takes over the loads.
+proc insert_cell {net master name x y loads} {
+  set place [filler_run $x $y [$master getWidth]]
+  if {$place eq ""} {
+    error "no filler space for $name"
+  }
+  lassign $place px py run
+  set orient [[lindex $run 0] getOrient]
+  foreach filler $run {
+    odb::dbInst_destroy $filler
+  }
+  set cell [odb::dbInst_create $::block $master $name]
+  $cell setOrient $orient
+  $cell setLocation $px $py
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $net
+  set load_net [odb::dbNet_create $::block ${name}_net]
+  [$cell findITerm Y] connect $load_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $load_net
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  return [list $px $py]
+}
+
+if {[llength $split] || [llength $delayed]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_global_routing_layer_adjustment M2 0.5
   set_global_routing_layer_adjustment M3 0.35
@@ -99,34 +152,22 @@ if {[llength $split]} {
     if {![string match BUF* [$master getName]]} {
       set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
     }
-    set place [filler_run $x $y [$master getWidth]]
-    if {$place eq ""} {
-      error "no filler space for a copy of [[$driver getInst] getName]"
-    }
-    lassign $place px py run
-    set orient [[lindex $run 0] getOrient]
-    foreach filler $run {
-      odb::dbInst_destroy $filler
-    }
-    set copy [odb::dbInst_create $block $master eco_slew_$count]
-    $copy setOrient $orient
-    $copy setLocation $px $py
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect $net
-    set far_net [odb::dbNet_create $block eco_slew_${count}_net]
-    [$copy findITerm Y] connect $far_net
+    set far_pins {}
     foreach load $far {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $far_net
+      lappend far_pins [lindex $load 0]
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+    lassign [insert_cell $net $master eco_slew_$count $x $y $far_pins] px py
     puts [format "stage eco_slew: %s split, %d of %d loads to eco_slew_%d (%s) at %.2f %.2f um" [$net getName] \
       [llength $far] [llength $loads] $count [$master getName] [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
     incr count
+  }
+
+  foreach item $delayed {
+    lassign $item k load
+    lassign [centre $load] x y
+    lassign [insert_cell [$load getNet] $delay_master eco_scan_delay_$k $x $y [list $load]] px py
+    puts [format "stage eco_slew: eco_scan_delay_%d (%s) ahead of %s at %.2f %.2f um" $k [$delay_master getName] \
+      [[$load getInst] getName] [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
   }
   global_connect
   check_placement -verbose
