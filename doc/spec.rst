@@ -465,6 +465,13 @@ them, so that no other cell moves, and only that net's two parts are routed
 again. The routing stage repairs slew on global routes with 15% to spare, and
 one peak-search net of 117 loads in r32 still read 342 ps once extracted.
 
+The slew ECO also puts a delay cell (``HB1xp67``) just ahead of the first
+flip-flop of each chain whose ``scan_in`` hop reads less than 15 ps of hold at
+FF on that extraction, in filler space beside the flip-flop, and routes it
+with the split nets. In r34 two chains read 3.1 and -2.1 ps there with RVT
+input buffers. A slower input buffer would not serve, because the port nets
+are long: with ``HB2xp67`` six of them broke the slew limit at SS.
+
 A register whose clock arrives at least 30 ps before the tree's balance
 target gets a BUFx2 delay buffer in front of its clock pin for each 15 ps.
 From 15 ps, as up to release 1.0.1, that took 1,786 buffers clocked every
