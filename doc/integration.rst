@@ -7,31 +7,29 @@ extracted parasitics per corner and the SDC of each mode. These notes are for
 an integrator who has only those views.
 
 Every measured figure names the run it comes from. The views committed in
-``views/`` are those of r32 (release 1.1, commit 48a60dd), whose figures are
-in the README and in runs, r32. The tables below still give r22's figures
-(release 1.0.1); they have not yet been renewed from r32, and the scan chain
-lengths and clock insertion of r32 differ from them. The conventions of the models were
-measured on r16's views, which the text names.
+``views/`` and the figures below are those of r35, the build of the repaired
+RTL, whose record is in runs. The conventions of the models were measured on
+r16's views, which the text names.
 
-Figures (r22)
+Figures (r35)
 -------------
 
 =======================================  ==============================================================
-figure                                   r22
+figure                                   r35
 =======================================  ==============================================================
 outline                                  239.76 x 159.84 um
-``clk`` insertion, SS                    233.7 to 278.9 ps late, 199.0 to 236.9 ps early; skew 45.1 ps
-``clk`` insertion, TT                    183.4 to 220.8 ps late, 157.2 to 189.3 ps early; skew 37.4 ps
-``clk`` insertion, FF                    155.2 to 192.2 ps late, 134.0 to 165.7 ps early; skew 37.0 ps
-``clk`` insertion in the models          SS 196.6 to 249.8 ps, TT 156.9 to 200.0 ps, FF 134.8 to 175.7 ps
-``reg_clk`` insertion in the models      SS 39.8 to 45.5 ps, TT 31.5 to 36.2 ps, FF 27.4 to 31.6 ps
-static IR drop at the workload's power   VDD 1.65% (11.6 mV), VSS 1.79% (12.5 mV), against 2.4%
+``clk`` insertion, SS                    230.1 to 294.7 ps late, 197.5 to 255.1 ps early; skew 64.7 ps
+``clk`` insertion, TT                    181.1 to 233.2 ps late, 156.2 to 202.6 ps early; skew 52.0 ps
+``clk`` insertion, FF                    155.2 to 199.8 ps late, 134.3 to 174.2 ps early; skew 44.6 ps
+``clk`` insertion in the models          SS 195.3 to 264.6 ps, TT 156.1 to 211.2 ps, FF 135.2 to 182.4 ps
+``reg_clk`` insertion in the models      SS 38.9 to 45.7 ps, TT 30.6 to 36.7 ps, FF 26.5 to 32.2 ps
+static IR drop at the workload's power   VDD 1.64% (11.5 mV), VSS 1.75% (12.3 mV), against 2.4%
 sign-off                                 PASS: 29 checks pass
 views against the routed design          see Views, Results
 =======================================  ==============================================================
 
-The insertion figures are those of ``scripts/clock_tree.tcl`` on the r22
-database with each corner's SPEF: the rising ``clk`` edge at all 10,868
+The insertion figures are those of ``scripts/clock_tree.tcl`` on the r35
+database with each corner's SPEF: the rising ``clk`` edge at all 10,874
 flip-flop and macro clock pins (14 of them macro pins), with the SDC's 5%
 derates and its ``BUFx2`` driver on the ``clk`` port, as sign-off times the
 block; skew is the spread of the late arrivals. The model figures are the same
@@ -55,33 +53,33 @@ scripts/pin_table.py build/acq/6_final.def`` (``--full`` lists every bit) and
 pasted here from the run of record. Bus bits are not placed in bit
 order, so a bus's row gives the first and the last bit; the LEF has every pin.
 
-Die 239.760 x 159.840 um, r22. Pin centres in um from the lower left corner (bit 0 to the top bit for a bus).
+Die 239.760 x 159.840 um, r35. Pin centres in um from the lower left corner (bit 0 to the top bit for a bus).
 
 ===================  ======  =====  =====  ====  ========================================  ======
 pin                  dir     edge   layer  bits  centre                                    pitch
 ===================  ======  =====  =====  ====  ========================================  ======
-``res_data[63:0]``   output  east   M4     64    (239.718, 57.612) to (239.718, 61.932)    uneven
-``res_first``        output  east   M4     1     (239.718, 57.036)
-``res_last``         output  east   M4     1     (239.718, 57.228)
-``res_ready``        input   east   M4     1     (239.718, 58.092)
-``res_valid``        output  east   M4     1     (239.718, 57.996)
-``cfg_ack``          output  north  M5     1     (120.300, 159.798)
-``cfg_addr[7:0]``    input   north  M5     8     (112.908, 159.798) to (113.580, 159.798)  0.096
-``cfg_rdata[31:0]``  output  north  M5     32    (113.676, 159.798) to (115.980, 159.798)  uneven
-``cfg_req``          input   north  M5     1     (116.748, 159.798)
-``cfg_wdata[31:0]``  input   north  M5     32    (116.844, 159.798) to (119.148, 159.798)  uneven
-``cfg_write``        input   north  M5     1     (119.916, 159.798)
+``res_data[63:0]``   output  east   M4     64    (239.718, 60.396) to (239.718, 64.236)    uneven
+``res_first``        output  east   M4     1     (239.718, 57.516)
+``res_last``         output  east   M4     1     (239.718, 58.956)
+``res_ready``        input   east   M4     1     (239.718, 58.764)
+``res_valid``        output  east   M4     1     (239.718, 58.860)
+``cfg_ack``          output  north  M5     1     (120.204, 159.798)
+``cfg_addr[7:0]``    input   north  M5     8     (119.916, 159.798) to (118.764, 159.798)  uneven
+``cfg_rdata[31:0]``  output  north  M5     32    (116.076, 159.798) to (118.284, 159.798)  uneven
+``cfg_req``          input   north  M5     1     (119.532, 159.798)
+``cfg_wdata[31:0]``  input   north  M5     32    (114.924, 159.798) to (117.996, 159.798)  uneven
+``cfg_write``        input   north  M5     1     (118.188, 159.798)
 ``clk``              input   north  M5     1     (119.868, 159.640)
-``reg_clk``          input   north  M5     1     (120.012, 159.798)
-``reg_rst_n``        input   north  M5     1     (120.108, 159.798)
-``rst_n``            input   north  M5     1     (120.204, 159.798)
+``reg_clk``          input   north  M5     1     (119.724, 159.798)
+``reg_rst_n``        input   north  M5     1     (119.820, 159.798)
+``rst_n``            input   north  M5     1     (122.316, 159.798)
 ``scan_en``          input   south  M5     1     (20.940, 0.042)
 ``scan_in[15:0]``    input   south  M5     16    (21.036, 0.042) to (21.612, 0.042)        uneven
-``scan_out[15:0]``   output  south  M5     16    (25.356, 0.042) to (24.492, 0.042)        uneven
-``sum_data[63:0]``   input   west   M4     64    (0.042, 64.524) to (0.042, 64.236)        uneven
-``sum_ready``        output  west   M4     1     (0.042, 63.180)
-``sum_tag[15:0]``    input   west   M4     16    (0.042, 65.100) to (0.042, 64.140)        uneven
-``sum_valid``        input   west   M4     1     (0.042, 63.276)
+``scan_out[15:0]``   output  south  M5     16    (124.236, 0.042) to (123.852, 0.042)      uneven
+``sum_data[63:0]``   input   west   M4     64    (0.042, 87.084) to (0.042, 87.948)        uneven
+``sum_ready``        output  west   M4     1     (0.042, 88.908)
+``sum_tag[15:0]``    input   west   M4     16    (0.042, 89.100) to (0.042, 87.276)        uneven
+``sum_valid``        input   west   M4     1     (0.042, 89.004)
 ===================  ======  =====  =====  ====  ========================================  ======
 
 ======  =====  =====  ======================================================================================================================
@@ -123,19 +121,19 @@ points along each of these segments (``signoff/acq.toml``, power.sources).
 
 IR budget. The block's share is a static drop of 3% per rail at 1.25 times
 the peak workload's power inside the block, checked as 2.4% at the workload's
-own power (118.0 mW in r22, with 3.5 and 3 mW added to each macro). The
+own power (112.5 mW in r35, with 3.5 and 3 mW added to each macro). The
 package's and bump's drop come on top of that, so the top level must keep its
-own drop to the bumps within what remains of its budget. In r22 VDD drops
-1.65% (11.6 mV, at the 128x64 macro ``u_fft_bank[1]``) and VSS 1.79%
-(12.5 mV, at the macro clock buffer ``clk_macro_8``). The grid's straps,
+own drop to the bumps within what remains of its budget. In r35 VDD drops
+1.64% (11.5 mV, at the 128x64 macro ``u_fft_bank[1]``) and VSS 1.75%
+(12.3 mV, at the macro clock buffer ``clk_macro_8``). The grid's straps,
 widths and pitches are given in the specification (Power grid).
 
-IR maps (r24)
+IR maps (r35)
 ~~~~~~~~~~~~~
 
 ``runs/img/ir_VDD.png`` and ``runs/img/ir_VSS.png`` map the static drop of
-each rail in r24, from the node voltages that sign-off's ir check wrote. The
-drop was computed at the workload's power of 117.98 mW, which includes
+each rail in r35, from the node voltages that sign-off's ir check wrote. The
+drop was computed at the workload's power of 112.52 mW, which includes
 3.5 mW for each 256x64 and 3 mW for each 128x64 macro, at the typical corner
 (0.7 V) and with the grid fed at the bumps only. The specification's 3% at
 1.25 times that power is 2.4% (16.8 mV) at it. Both maps are drawn alike:
@@ -144,7 +142,7 @@ drop was computed at the workload's power of 117.98 mW, which includes
   specification's 2.4% of 0.7 V, and is the same for both rails. A bin above
   it would be magenta.
 - Each 3 um square bin, counted from the die's origin, shows the worst drop of
-  the nodes on the lowest layer in the file. In r24 every node is on M1, at
+  the nodes on the lowest layer in the file. In r35 every node is on M1, at
   the cells' rails and at the macros' supply pins, so the areas of the
   macros are grey (no node) apart from the squares of their pins.
 - The frame is the die outline, 239.76 x 159.84 um with its origin at the
@@ -169,12 +167,12 @@ differ from the table.
 ======  ==========  ==============  ================  ===================
 rail    worst drop  share of 0.7 V  at (x, y), um     instance
 ======  ==========  ==============  ================  ===================
-VDD     11.58 mV    1.65%           (199.98, 141.02)  ``u_fft_bank[1]``
-VSS     12.52 mV    1.79%           (28.40, 157.68)   ``clk_macro_8``
+VDD     11.49 mV    1.64%           (199.98, 141.02)  ``u_fft_bank[1]``
+VSS     12.26 mV    1.75%           (28.40, 157.68)   ``clk_macro_8``
 ======  ==========  ==============  ================  ===================
 
 The maps are drawn by ``scripts/ir_picture.py`` with the Python standard
-library only, by ``make ir_pictures IR_RUN=r24`` after the sign-off run
+library only, by ``make ir_pictures IR_RUN=r35`` after the sign-off run
 (``IR_DIR=FOLDER/ir`` when sign-off wrote to ``--out FOLDER``). The script
 prints each rail's worst point with its instance, and fails with a message on
 a missing or empty voltage file, a header without the layer, location or
@@ -196,7 +194,8 @@ and can take the Liberty model's ``max_clock_tree_path`` and
 
 ``reg_clk`` is the register port's clock, 10 ns, asynchronous to ``clk``. Its
 82 flip-flops sit beside the register port; its insertion is in the first
-table.
+table. Two of them, the ``reg_rst_n`` synchronizer, have an asynchronous
+clear.
 
 Both resets, ``rst_n`` (core) and ``reg_rst_n`` (register port), are
 asynchronous, active low, and synchronized inside by two flip-flops in their own
@@ -240,14 +239,17 @@ Test
 
 Scan. Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]`` with
 ``scan_en`` at 1, shifted at 10 ns on both clocks. Chains 0 to 14 hold the
-``clk`` flip-flops, 723 to 725 each, and chain 15 the 82 ``reg_clk``
-flip-flops. The kit's scan flip-flop (``SDFHx1``) has only an inverting output,
+``clk`` flip-flops, 723 to 727 each, and chain 15 the 80 ``reg_clk``
+flip-flops other than the two of the ``reg_rst_n`` synchronizer, which are
+not scanned. The kit's scan flip-flop (``SDFHx1``) has only an inverting output,
 and each stage's scan input takes the previous stage's inverted output, so
 every stage inverts: the flip-flop at position p (0 at ``scan_in``) holds the
 shifted bit inverted p times, and a chain of length L delivers at
 ``scan_out`` the bit shifted in L cycles earlier, inverted when L is odd. In
-r22 chains 0, 2, 5, 7, 8, 10, 12 (724) and 15 (82) pass bits unchanged, and
-the others (723 and 725) invert them. The chain file that the scan stage writes,
+r35 chains 0 to 3, 5 to 7 and 10 to 13 (724) and 15 (80) pass bits
+unchanged, and chains 4, 9 and 14 (723) and 8 (727) invert them. The delay
+cells that the slew ECO puts ahead of the first flip-flop of chains 1 and 11
+do not invert. The chain file that the scan stage writes,
 ``reports/scan_chains.txt``, gives each chain's order and length; the
 functional mode holds ``scan_en`` at 0.
 
@@ -354,17 +356,19 @@ meant to catch are far larger: the clock port's driver counted into the clock
 arcs moves them by 11 ps at SS, and a model written without parasitics is off
 by up to 190 ps (Results).
 
-Results (r22)
+Results (r35)
 ~~~~~~~~~~~~~
 
-The views of r22, the committed ones, pass: ``CHECK VIEWS PASS: LEF, Liberty
+The views of r35, the committed ones, pass: ``CHECK VIEWS PASS: LEF, Liberty
 at SS, TT, FF and SDC of func, shift match the routed design``. The models'
 arcs equal the design's within 0.01 ps, except clock to output, which is at
-most 0.77 ps earlier in the model (``cfg_rdata[15]`` at SS), within that
-pin's wire delay. At SS the SDC's derates move an arc by up to 30.8 ps
-(setup of ``sum_valid``), and with its ``BUFx2`` drivers as well by up to
-43.2 ps (``scan_out[9]``). The conventions below were measured on r16 and
-hold for r22 with these figures.
+most 0.86 ps earlier in the model (``cfg_rdata[6]`` at SS), within that
+pin's wire delay of 2.18 ps. At SS the SDC's derates move an arc by up to
+36.3 ps (setup of ``sum_tag[10]``), and with its ``BUFx2`` drivers as well by
+up to 42.4 ps (``scan_out[14]``). The early clock-to-output path in the design
+is up to 29.1 ps shorter than the late one that the model holds
+(``res_valid``, SS). The conventions below were measured on r16 and hold for
+r35 with these figures.
 
 Results (r16)
 ~~~~~~~~~~~~~
@@ -411,17 +415,17 @@ Integration must not use the r16 views as written.
 Signed off and not
 ------------------
 
-The block is signed off. Sign-off (``signoff run``) of the r22 layout gives
-``SIGNOFF PASS`` with 29 checks passing and nothing pending, and every check
-of the project's own passes on the final design. Setup holds at every corner
-in both modes (+32.3 ps at SS in ``func``) and hold by +6.4 ps at FF. The
-clock slew is at most 42.7 ps at TT. DRC ran on 77 of the die's 384 windows;
+The block is signed off. One ``make signoff`` of the r35 layout from a clean
+checkout gives ``SIGNOFF PASS`` with 29 checks passing and nothing pending,
+and every check of the project's own passes on the final design. Setup holds
+at every corner in both modes (+25.0 ps at SS in ``func``) and hold by
++10.0 ps at FF. The clock slew is at most 39.9 ps at TT. DRC ran on 77 of the die's 384 windows;
 ASAP7 has no LVS deck (the metal and vias were traced) and no antenna rules.
 Timing through the SRAMs rests on typical-only views with a 10% derate, so
 it is an estimate, as are the macro power and the IR drop that rests on it.
 
 The committed LEF and Liberty models in ``views/`` are held by sign-off's
-``rebuilt`` check to the ones each run builds (it passed in r22), and by
+``rebuilt`` check to the ones each run builds (it passed in r35), and by
 ``make check_views`` to the routed design. Not covered by any check: the GDS
 against the LEF (sign-off's DRC and LVS read the GDS, not the abstract), the
 netlist against the Liberty's arcs beyond the ports, the shift mode's timing

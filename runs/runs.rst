@@ -53,6 +53,10 @@ r31    1eee882  ECO, on r24       +25.0     0.0       +6.4       --        --   
 r32    48a60dd  sign-off, pass    +24.9     0.0       +4.97      0         0      13,032 cells,   ``r32_release_1_1.rst``
                                                                                    7,584 macros
 r33    25623a3  mutant proofs     --        --        --         --        --     --              ``r26_mutants.rst``
+r34    0fac6a7  sign-off, record  +25.0     0.0       +10.0      0         0      13,036 cells,   ``r35_rtl_repairs.rst``
+                fails                                                              7,584 macros
+r35    0fac6a7  sign-off, pass    +25.0     0.0       +10.0      0         0      13,036 cells,   ``r35_rtl_repairs.rst``
+                                                                                   7,584 macros
 =====  =======  ================  ========  ========  =========  ========  =====  ==============  =====================================
 
 WNS and TNS are setup at SS in ``func`` and hold the worst hold slack, with
@@ -73,4 +77,7 @@ database, and its figures are r24's. r29 and r30 ran the scan stage on r24's
 placement and the tree and routing stages up to detailed routing, and their
 figures are the routing stage's on global routes. r31 tried the threshold
 voltage step of the ECO stage on r24's databases. r32 is the build of record
-of release 1.1, and r33 decided the proof of survivor 11.
+of release 1.1, and r33 decided the proof of survivor 11. r34 laid out the
+repaired RTL and wrote the views that 0fac6a7 commits, and its sign-off
+failed only the record of r32's figures; r35 rebuilt it from a clean clone
+of 0fac6a7 in one command and is the build of record.

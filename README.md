@@ -14,48 +14,48 @@ Doppler bin and the peak power. It is one flat ASAP7 block at 900 MHz with
 
 ## Targets and results
 
-The block is not signed off. Three repairs of the RTL (the CAND_MODE sample
-and open count of a waiting step 0, the register-port reset, and CAND_CLEAR
-against beats in flight) changed the design after release 1.1, and no
-`make signoff` from a clean checkout has passed on it yet. The figures below
-are those of release 1.1 (r32, RTL before the repairs) until that run
-passes. Releases are listed in doc/release.rst.
+The block is signed off. Its run of record, r35, is one
+`make signoff SIGNOFF_FLAGS=--record` from an empty build folder on a clean
+clone of 0fac6a7, the RTL with three repairs made after release 1.1 (RTL
+freeze, below). `signoff run` ends in `SIGNOFF PASS` with 29 checks passing,
+and every check of the project's own passes. Releases are listed in
+doc/release.rst.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| setup, extracted | no violation, 1.111 ns at SS; release 1.1 keeps +20 ps at SS | func: SS +24.9 ps, TT +216.9 ps, FF +277.7 ps; shift: SS +669.2 ps | r32 | 48a60dd |
-| hold, extracted | no violation at SS and FF; release 1.1 asks +5 ps | SS +21.5 ps, TT +11.6 ps, FF +4.97 ps, in both modes; worst `scan_in[3]` to `u_sum_in/u_soft_symbol/partial[6][48]` SI | r32 | 48a60dd |
-| hold cells | release 1.1: at most 4,900 | 833 HB4xp67 (85.0 um2): input port 128, SRAM pin 1, scan hop within a branch 472, across branches 1, functional 231 (r22: 9,851 BUFx2) | r32 | 48a60dd |
-| insertion delay, skew (own check) | 350 ps, 80 ps at every corner | SS 289.7 ps, 59.6 ps; TT 228.7 ps, 50.0 ps; FF 195.9 ps, 44.8 ps | r32 | 48a60dd |
-| clock slew | 60 ps at TT | 39.7 ps | r32 | 48a60dd |
-| port skew | 55.6 ps | 18.8 ps | r32 | 48a60dd |
-| slew, capacitance | Liberty limits | pass at SS, TT and FF in both modes | r32 | 48a60dd |
-| global route, detailed route | no overflow, clean | 0 overflow; 0 violations | r32 | 48a60dd |
-| DRC, LVS, antennas | clean | DRC clean on the windows that sign-off draws; LVS by metal and vias (no LVS deck for ASAP7); ASAP7 has no antenna rules | r32 | 48a60dd |
-| power at the workload | release 1.1: logic at most 37.0 mW | 112.5 mW at TT: 76.8 mW macros, 35.74 mW logic (5.50 clock, 13.80 sequential, 16.44 combinational; r22 8.33, 14.33, 18.52) | r32 | 48a60dd |
-| static IR at the workload's power | 2.4% per rail (3% at 1.25 times) | VDD 1.64% (11.5 mV), VSS 1.78% (12.5 mV) | r32 | 48a60dd |
+| setup, extracted | no violation, 1.111 ns at SS; release 1.1 keeps +20 ps at SS | func: SS +25.0 ps, TT +201.4 ps, FF +295.9 ps; shift: SS +654.6 ps | r35 | 0fac6a7 |
+| hold, extracted | no violation at SS and FF; release 1.1 asks +5 ps | SS +25.8 ps, TT +22.0 ps, FF +10.0 ps, in both modes | r35 | 0fac6a7 |
+| hold cells | release 1.1: at most 4,900 | 922 HB4xp67 (94.1 um2): input port 189, scan hop within a branch 503, functional 230; and the slew ECO's two HB1xp67 delay cells on chain inputs (r22: 9,851 BUFx2) | r35 | 0fac6a7 |
+| insertion delay, skew (own check) | 350 ps, 80 ps at every corner | SS 294.7 ps, 64.7 ps; TT 233.2 ps, 52.0 ps; FF 199.8 ps, 44.6 ps | r35 | 0fac6a7 |
+| clock slew | 60 ps at TT | 39.9 ps | r35 | 0fac6a7 |
+| port skew | 55.6 ps | 21.8 ps | r35 | 0fac6a7 |
+| slew, capacitance | Liberty limits | pass at SS, TT and FF in both modes | r35 | 0fac6a7 |
+| global route, detailed route | no overflow, clean | 0 overflow; 0 violations | r35 | 0fac6a7 |
+| DRC, LVS, antennas | clean | DRC clean on the windows that sign-off draws; LVS by metal and vias (no LVS deck for ASAP7); ASAP7 has no antenna rules | r35 | 0fac6a7 |
+| power at the workload | release 1.1: logic at most 37.0 mW | 112.5 mW at TT: 76.8 mW macros, 35.71 mW logic (5.47 clock, 13.84 sequential, 16.40 combinational) | r35 | 0fac6a7 |
+| static IR at the workload's power | 2.4% per rail (3% at 1.25 times) | VDD 1.64% (11.5 mV), VSS 1.75% (12.3 mV) | r35 | 0fac6a7 |
 | static IR, grid only, 1.25 times the power | 3% per rail | VDD 2.13%, VSS 1.95% | r18 | 8255f9b |
-| throughput | at most 520 cycles per candidate | workload 518; F/NAV pages in rotation 516; F/NAV with L5 pages loading 518; `res_ready` low 1 cycle in 4: 518 | r32 | 48a60dd |
-| cells | 100,000 at most, synthesized; release 1.1: at most 101,000 placed | 99,171 synthesized, 96,617 placed | r32 | 48a60dd |
-| cell area | release 1.1: at least 4% below r22's 13,790.3 um2 | 13,031.5 um2 (-5.5%) | r32 | 48a60dd |
-| outline | 239.76 x 159.84 um, fixed at RTL freeze | 239.76 x 159.84 um; utilization 56.7% routed | r32 | 48a60dd |
-| SLVT share | at most 32% of cells | 2.46% | r32 | 48a60dd |
-| scan | 16 chains, one on reg_clk, shift through every chain | 16 chains within clock branches (7 hops between branches), shift through every chain passes on the final netlist | r32 | 48a60dd |
-| four-state simulation | no unknown control output after reset | passes on the final netlist | r32 | 48a60dd |
-| bench on the RTL | every run passes | 12 runs, 16 items, three checks listed as misses (open items) | r32 | 48a60dd |
-| line and branch coverage | 90% | 99.29% of lines, 98.73% of branches | r32 | 48a60dd |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20; of the four survivors three are proved equivalent (survivor 11's proof decides on every run since r33), and one is hidden by the check's start state | r32, r26, r33 | 48a60dd |
-| gate simulation | every run on both netlists, MBIST included | 24 of 24 | r32 | 48a60dd |
-| equivalence, crossings | pass | pass on the final netlist | r32 | 48a60dd |
-| hand-off views | checked against the routed design | `check_views` passes on LEF, Liberty at SS, TT and FF and the SDC of both modes; sign-off's `rebuilt` holds the committed views (4 of 4) | r32 | 48a60dd |
-| continuous integration | about 20 minutes | 29.0 minutes for `.ci/run` on a clean clone with an empty home, with sign-off running beside it; passed | CI | 48a60dd |
+| throughput | at most 520 cycles per candidate | workload 518; F/NAV pages in rotation 516; F/NAV with L5 pages loading 518; `res_ready` low 1 cycle in 4: 518 | r35 | 0fac6a7 |
+| cells | 100,000 at most, synthesized; release 1.1: at most 101,000 placed | 98,884 synthesized, 96,386 placed | r35 | 0fac6a7 |
+| cell area | release 1.1: at least 4% below r22's 13,790.3 um2 | 13,036.0 um2 (-5.5%) | r35 | 0fac6a7 |
+| outline | 239.76 x 159.84 um, fixed at RTL freeze | 239.76 x 159.84 um; utilization 56.7% routed | r35 | 0fac6a7 |
+| SLVT share | at most 32% of cells | 2.80% | r35 | 0fac6a7 |
+| scan | 16 chains, one on reg_clk, shift through every chain | 16 chains within clock branches (7 hops between branches), every flop but the two of the `reg_rst_n` synchronizer; shift through every chain passes on the final netlist | r35 | 0fac6a7 |
+| four-state simulation | no unknown control output after reset | passes on the final netlist | r35 | 0fac6a7 |
+| bench on the RTL | every run passes | 12 runs, 16 items, two checks listed as misses (open items) | r35 | 0fac6a7 |
+| line and branch coverage | 90% | 99.29% of lines, 98.74% of branches | r35 | 0fac6a7 |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20; of the four survivors three are proved equivalent (survivor 11's proof decides on every run since r33), and one is hidden by the check's start state | r35, r26, r33 | 0fac6a7 |
+| gate simulation | every run on both netlists, MBIST included | 24 of 24 | r35 | 0fac6a7 |
+| equivalence, crossings | pass | pass on the final netlist | r35 | 0fac6a7 |
+| hand-off views | checked against the routed design | `check_views` passes on LEF, Liberty at SS, TT and FF and the SDC of both modes; sign-off's `rebuilt` holds the committed views (4 of 4) | r35 | 0fac6a7 |
+| continuous integration | about 20 minutes | 36.1 minutes for `.ci/run` on a clean clone with an empty home, with the r35 build running beside it; passed | CI | 0fac6a7 |
 
-The runs are recorded in `runs/runs.rst`, and r32's record is
-`runs/r32_release_1_1.rst`. The picture shows its final layout: macros in
+The runs are recorded in `runs/runs.rst`, and r35's record is
+`runs/r35_rtl_repairs.rst`. The picture shows its final layout: macros in
 grey, the input stage blue, the ACS array red, the trace-back orange, the
 wipe olive, the FFT green, the result output purple and the register port
 pink. The peak-case IR maps of each rail are `runs/img/ir_VDD.png` and
-`runs/img/ir_VSS.png` (r32, with their scale and caption in the integration
+`runs/img/ir_VSS.png` (r35, with their scale and caption in the integration
 notes), and the grid's straps, pitches and widths are
 in the specification (Power grid).
 
@@ -86,14 +86,7 @@ The outline stays the one fixed at freeze.
 
 Nothing is pending: the sign-off command has no open item, and the project's
 own row for `mutant_proofs` went in r33, when that target passed three times
-(below). Release 1.1's hold target at FF (+5 ps) is missed by 0.03 ps, but no
-check fails under it (sign-off asks for no violation), so it has no pending
-row and is listed below. These are the leftovers, each with its reason:
-
-- The integration notes' tables (figures, pins, IR, scan chain inversion)
-  still give r22's figures, and say so. The views in `views/` are r32's, and
-  r32's chain lengths and clock insertion differ from those tables, so they
-  must be renewed before an integrator relies on them.
+(below). These are the leftovers, each with its reason:
 
 - The macros' Liberty views are typical only, so timing through the macros,
   the macro power and the IR drop that rests on it are estimates.
@@ -114,35 +107,39 @@ row and is listed below. These are the leftovers, each with its reason:
   symbol fetch's word count, hangs the decode from a start of zeros, as the
   bench check shows, but the mutant check starts its runs from all ones, where
   the count of 127 is never reached, so no test can catch it there.
-- Continuous integration takes about 25 minutes against the 20 it aims at.
+- Continuous integration takes 30 to 36 minutes against the 20 it aims at.
   Global placement is 15 to 18 minutes of it, nearly all in the timing-driven
   placement; the first placement, which places the pins, takes 25 s, and a
   trial without routability-driven placement was no faster.
-- Hold at FF is +4.97 ps in sign-off (r32), 0.03 ps short of the +5 ps that
-  release 1.1 asked for, on one path: `scan_in[3]` to the first flop of
-  chain 3, whose input delay counts from the register nearest the mean clock
-  arrival. RVT chain input buffers took it from +1.0 ps; a delay cell on that
-  net, placed and routed by the slew ECO's method, was not built. The next
-  worst endpoint reads about +11.8 ps.
 - The clock ECO's resize and reroute path did not run in r22, since no leaf
   was over its threshold. Tried on r22's routed database with two leaves
   listed by hand, its detailed route stopped with DRT-1231 at a pin of a net
   that the ECO had not touched (runs, r23), so that path is not usable yet.
   A retry that reads the pin back from the stage's log did not find it
   there at the time of the error and was not kept.
-- The design has about twice the planned 50,000 cells (99,171 synthesized,
-  r22), 1% under the specification's ceiling of 100,000. No function was cut.
-- The logic draws 35.74 mW at the workload (r32) against the 20 mW of the
+- The design has about twice the planned 50,000 cells (98,884 synthesized,
+  r35), 1% under the specification's ceiling of 100,000. No function was cut.
+- The logic draws 35.71 mW at the workload (r35) against the 20 mW of the
   plan. The registers' clock pins are most of the sequential group; gating
   the enable registers that rarely change would save up to about 4 mW (r28,
-  an estimate) and needs an RTL change, which release 1.1 does not make.
-- The bench lists two checks as misses of the RTL (r24, d5c501f). A listed check prints `BENCH MISS` with its figure and
-  leaves the run passing, and it fails the run once it is met.
+  an estimate) and needs an RTL change, which has not been made.
+- The bench lists two checks as misses of the RTL (since r24). A listed
+  check prints `BENCH MISS` with its figure and leaves the run passing, and
+  it fails the run once it is met.
   - `inav_doppler_latency` and `fnav_doppler_latency` (run `interleave`): an
     interleaved page alone reaches its Doppler header 1,020 (I/NAV) and 1,268
     (F/NAV) cycles after its last beat, against 946 and 1,202 from the stage
     figures (specification, Candidate pipeline). The peak search interpolates
     the offset after the last FFT pass. The rate is not affected.
+- Weaknesses of the tests of the three repairs (runs, r35): the CAND_CLEAR
+  test fails on the earlier RTL only because its register access returns
+  before an average that missed the clear would recover, and leaves the
+  first 77 steps of its page unchecked; the register-port reset sweep sees
+  the earlier RTL's stale acknowledge only through the bench's monitor of
+  `cfg_ack` and `cfg_rdata`, and starts no reset before a command's capture
+  edge.
+- The two flops of the `reg_rst_n` synchronizer are not scanned, since the
+  kit has no scan flop with an asynchronous clear.
 - The rate under output backpressure is measured with `res_ready` low in one
   cycle of every four, not with longer bursts. A trial with bursts of 32 low
   cycles in every 128, not kept, read 519 cycles per candidate on average with
@@ -155,12 +152,12 @@ sign-off checks of the sources (`lock`, `design`, `bench`, `mutants`,
 `coverage`), the unit benches, the flow through placement and scan stitching, the flow checks,
 `signoff run --early` on the scan database and the floorplan check, each of
 the project's checks also once on a bad input that it must reject. It takes
-about 25 minutes, of which global placement is 15 to 18 minutes.
+30 to 36 minutes, of which global placement is 15 to 19 minutes.
 
 | target | what it does |
 |---|---|
 | `make ci` | the test command |
-| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `route`, `eco`, `final` | the flow stages, each saved as a database under `build/acq/` (`eco` takes the ECO stage's reports, the threshold voltage step and clock ECO, and the slew ECO) |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `route`, `eco`, `final` | the flow stages, each saved as a database under `build/acq/` (`eco` takes the ECO stage's reports, the threshold voltage step and clock ECO, and the slew ECO with its delay cells on chain inputs short of hold) |
 | `make gds`, `views` | the GDS streamed from the final DEF, and the hand-off views (LEF, Liberty at SS, TT and FF, SPEF of each corner, SDC of each mode) |
 | `make check_views`, `check_views_bad` | holds the views to the routed design, and shows the check failing on ten spoiled copies |
 | `make signoff` | rebuilds everything from synthesis, runs `signoff run` whole and every project check on the final design; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
