@@ -92,7 +92,12 @@ Verdict of r35::
   CLOCK TREE PASS: SS insertion 294.7 ps (limit 350), skew 64.7 ps (limit 80)
   CLOCK TREE PASS: TT insertion 233.2 ps (limit 350), skew 52.0 ps (limit 80)
   CLOCK TREE PASS: FF insertion 199.8 ps (limit 350), skew 44.6 ps (limit 80)
-OWN_CHECKS
+  CHECK VIEWS PASS: LEF, Liberty at SS, TT, FF and SDC of func, shift match the routed design (tolerance 0.5 ps, at outputs plus the pin's wire delay)
+  SLVT PASS: share 2.80%, limit 32.0%
+  SCAN SHIFT PASS: 16 chains, 759 shifts
+  FOUR-STATE PASS
+
+The whole ``make signoff`` took 3 h 33 min.
 
 Before and after
 ----------------
