@@ -132,6 +132,18 @@ repair buffers and are not in these classes.
 Notes
 -----
 
+* CI on a clean clone of b943e54 (repairs and tests, before the floorplan
+  check knew of the new synchronizer) failed in its last step::
+
+    FAIL 2 flops at the floorplan have no scan twin
+    check_floorplan: 1 failures
+
+  The two are the ``reg_rst_n`` synchronizer's ``DFFASRHQNx1``, which the
+  kit cannot scan. The check now allows exactly those two and still fails on
+  any other plain flop, shown by ``check_floorplan_bad`` on an added
+  ``DFFHQN`` (7284756). CI then passed on a clean clone of 0fac6a7 in
+  2,163 s with an empty home, beside r35's routing.
+
 * r35 repeats r34 exactly, as a build at a fixed thread count does:
   every stage line of r35 equals r34's, and the two final DEFs are equal
   line for line, so the views that 0fac6a7 commits are r35's.
